@@ -1,0 +1,323 @@
+Swansdown-MVS engine interface
+==============================
+
+This is what the engine shows at its ports and registers. Behaviour inside the
+engine is given in the specification (``doc/spec.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - engine clock, 1.125 GHz
+   * - ``regclk``
+     - in
+     - 1
+     -
+     - register port clock, 250 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - clk domain reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - regclk domain reset, active low
+   * - ``tile_tdata``
+     - in
+     - 128
+     - clk
+     - tile stream data
+   * - ``tile_tvalid``
+     - in
+     - 1
+     - clk
+     - tile stream valid
+   * - ``tile_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a segment
+   * - ``tile_tuser``
+     - in
+     - 3
+     - clk
+     - segment code
+   * - ``tile_tready``
+     - out
+     - 1
+     - clk
+     - tile stream ready
+   * - ``res_tdata``
+     - out
+     - 64
+     - clk
+     - one hypothesis
+   * - ``res_tvalid``
+     - out
+     - 1
+     - clk
+     - result stream valid
+   * - ``res_tlast``
+     - out
+     - 1
+     - clk
+     - last of the 900 beats
+   * - ``res_tready``
+     - in
+     - 1
+     - clk
+     - result stream ready
+   * - ``res_done``
+     - out
+     - 1
+     - clk
+     - level: the last result of a run has been accepted
+   * - ``reg_req``
+     - in
+     - 1
+     - regclk
+     - request
+   * - ``reg_write``
+     - in
+     - 1
+     - regclk
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - regclk
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - regclk
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - regclk
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - regclk
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - clk, regclk
+     - chain inputs; chain 7 is on ``regclk``
+   * - ``scan_out``
+     - out
+     - 8
+     - clk, regclk
+     - chain outputs; low before the chains are stitched
+
+Streams
+-------
+
+Both streams follow AXI4-Stream. A transfer takes place on a rising edge of
+``clk`` where valid and ready are both high. The tile segments, their order and
+packing, and the handling of early and late ``tile_tlast`` are given in the
+specification under Tile stream. The result stream carries the 900 interior
+hypotheses in raster order and marks the last with ``res_tlast``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``tile_tvalid`` low for any number of cycles
+     - the load waits
+   * - beats offered outside the load phase
+     - ``tile_tready`` is low, nothing is taken
+   * - ``res_tready`` low for any number of cycles
+     - the beat on ``res_tdata`` stays until taken; the engine waits
+   * - ``rst_n`` asserted
+     - ``tile_tready`` and ``res_tvalid`` fall at once; no beat is taken or
+       given on that edge or while reset is held
+   * - run started while ``res_done`` is high
+     - ``res_done`` falls in the cycle after the start is performed
+
+Registers
+---------
+
+Addresses are byte addresses; every register is 32 bits. Unlisted addresses read
+as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``CTRL``
+     - W
+     - 0
+     - bit 0 ``START``: writing 1 starts a run when idle or done; reads as 0
+   * - 0x0004
+     - ``STATUS``
+     - R
+     - 0
+     - see below
+   * - 0x0008
+     - ``ITER_HALVES``
+     - RW
+     - 2
+     - bits 7:0, half-iterations a run
+   * - 0x000C
+     - ``SEED``
+     - RW
+     - 1
+     - LFSR seed; 0 loads 1
+   * - 0x0010
+     - ``PERTURB``
+     - RW
+     - 0x73A6
+     - bits 3:0 ``sab`` and 7:4 ``sc`` of perturbation 1, bits 11:8 ``sab``
+       and 15:12 ``sc`` of perturbation 2
+   * - 0x0014
+     - ``PERF_START``
+     - RW
+     - 100
+     - bits 8:0, first pass index of the throughput window; at most 249
+   * - 0x0018
+     - ``PERF_CYCLES``
+     - R
+     - 0
+     - cycles of the throughput window; 0 until the window has ended
+   * - 0x001C
+     - ``RUN_CYCLES``
+     - R
+     - 0
+     - clk cycles since the run started, frozen when it ends, saturating
+   * - 0x0020
+     - ``ID``
+     - R
+     - 0x4D565301
+     - engine identifier
+   * - 0x0100 + 0x40*v + 4*k
+     - ``VIEW[v][k]``
+     - RW
+     - identity
+     - view ``v`` (0 to 2) constants ``k``: 0 to 8 are ``A00`` to ``A22`` by rows,
+       9 to 11 are ``t0`` to ``t2``; bits 23:0 are stored and reads are
+       sign-extended. Reset: ``A`` is the identity (0x010000 on the diagonal),
+       ``t`` is 0.
+
+``STATUS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - ``BUSY``
+     - a run is in progress (phase not 0)
+   * - 1
+     - ``DONE``
+     - same as ``res_done``
+   * - 3:2
+     - ``PHASE``
+     - 0 idle, 1 load, 2 iterate, 3 unload
+   * - 4
+     - ``START_IGNORED``
+     - a start arrived while busy
+   * - 5
+     - ``WRITE_IGNORED``
+     - a configuration write arrived while busy
+   * - 6
+     - ``EARLY_TLAST``
+     - a segment ended early
+   * - 7
+     - ``LATE_TLAST``
+     - a segment ran past its size
+   * - 8
+     - ``TUSER_MISMATCH``
+     - a beat carried the wrong segment code
+   * - 23:16
+     - ``HALVES_DONE``
+     - half-iterations finished in this run
+
+Bits 4 to 8 are sticky and clear when a run starts. ``HALVES_DONE`` clears when
+a run starts.
+
+Register port handshake
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Requester
+     - Engine
+   * - 1
+     - drives ``reg_write``, ``reg_addr``, ``reg_wdata``; raises ``reg_req``
+     -
+   * - 2
+     -
+     - performs the access once; raises ``reg_ack`` with ``reg_rdata`` valid
+   * - 3
+     - lowers ``reg_req``
+     -
+   * - 4
+     -
+     - lowers ``reg_ack``
+
+The requester holds its outputs from phase 1 until it sees ``reg_ack`` high. It
+raises a new request only after ``reg_ack`` is low.
+
+Accesses that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write to a configuration register while busy
+     - acknowledged, dropped, ``WRITE_IGNORED`` set
+   * - ``START`` while busy
+     - acknowledged, dropped, ``START_IGNORED`` set
+   * - read of ``STATUS``, ``RUN_CYCLES`` or ``PERF_CYCLES`` while running
+     - the value in the clk cycle in which the read is performed
+   * - write to ``STATUS``, ``PERF_CYCLES``, ``RUN_CYCLES`` or ``ID``
+     - acknowledged, no effect
+   * - ``rst_n`` in phase 1 or 2 (not yet acknowledged)
+     - the access is performed once after the clk domain leaves reset, then
+       acknowledged
+   * - ``rst_n`` in phase 3 or 4 (acknowledged)
+     - the access took effect before the reset; the handshake completes
+   * - ``rst_n`` asserted within three regclk periods before ``reg_ack`` rises
+     - the access may have been performed before the reset and lost with it;
+       firmware repeats such a write
+   * - ``reg_rst_n`` in any phase
+     - ``reg_ack`` falls at once; an access already sampled by the clk side is
+       performed once and not acknowledged; the requester is reset too and
+       holds ``reg_req`` low
+   * - first request after either reset ends
+     - taken once ``reg_req`` has been seen low, and after a clk reset once the
+       clk side has left reset; it is performed once

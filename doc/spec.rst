@@ -1,0 +1,564 @@
+Swansdown-MVS engine specification
+==================================
+
+The engine refines the depth hypotheses of one reference tile by PatchMatch
+multi-view stereo. A tile is loaded over the tile stream, the engine runs a
+configured number of red-black half-iterations over the 30x30 interior pixels,
+and the final hypotheses leave over the result stream. For each pixel of the
+current colour, seven candidate planes are scored against three source views by
+normalized cross-correlation (NCC) over a 5x5 window, and the best candidate is
+written back. The design is one flat level, ``mvs_engine``, hardened on ASAP7 at
+889 ps.
+
+This document is the reference for the RTL, the reference model
+(``model/mvs_model.py``) and the testbench. The ports and registers are given
+in full in the interface description (``doc/interface.rst``).
+
+Operation
+---------
+
+A run starts when firmware writes 1 to ``CTRL.START`` while the engine is idle
+or done. The engine then passes through four phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``STATUS.PHASE``
+     - What happens
+   * - Idle
+     - 0
+     - Nothing. ``res_done`` is low after reset.
+   * - Load
+     - 1
+     - ``tile_tready`` is high. The five tile segments are written to the nine
+       memories.
+   * - Iterate
+     - 2
+     - ``ITER_HALVES`` half-iterations run, alternating red (colour 0) and black
+       (colour 1), red first.
+   * - Unload
+     - 3
+     - The 900 interior hypotheses leave on the result stream in raster order.
+
+After the last result beat has been accepted the engine returns to phase 0 with
+``res_done`` and ``STATUS.DONE`` high. Both fall when the next run starts.
+With ``ITER_HALVES`` = 0 the loaded hypotheses are unloaded unchanged.
+
+Coordinates and colours
+-----------------------
+
+Three coordinate systems are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - System
+     - Range
+     - Meaning
+   * - Reference ``(X, Y)``
+     - 0 to 33
+     - pixel of the 34x34 reference tile (30x30 interior and a 2-pixel border)
+   * - Map ``(hx, hy)``
+     - 0 to 31
+     - hypothesis of the 32x32 map; ``X = hx + 1``, ``Y = hy + 1``
+   * - Source ``(u, v)``
+     - u 0 to 127, v 0 to 63
+     - pixel of a source-view tile, column u and row v
+
+Interior map pixels have ``hx`` and ``hy`` from 1 to 30. Map pixels with
+``hx`` or ``hy`` equal to 0 or 31 are the halo. They come from adjacent tiles
+and are never updated. The colour of a map pixel is ``(hx + hy) mod 2``; colour
+0 is red and colour 1 is black.
+
+A half-iteration of colour ``c`` visits the 450 interior pixels of that colour in
+raster order (``hy`` from 1 to 30, then ``hx`` from 1 to 30). The position of a
+pixel in this order is its pass index, 0 to 449.
+
+Number formats
+--------------
+
+All arithmetic is two's complement integer arithmetic. Where a value is
+rounded, it is rounded half up: ``round(x, n) = (x + 2^(n-1)) >> n`` with an
+arithmetic shift. ``sat_k(x)`` clamps ``x`` to the range of a k-bit signed
+number.
+
+A hypothesis is 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 63:48
+     - ``a``
+     - signed, 16 fraction bits (inverse depth per reference column)
+   * - 47:32
+     - ``b``
+     - signed, 16 fraction bits (inverse depth per reference row)
+   * - 31:12
+     - ``c``
+     - signed, 16 fraction bits (inverse depth at ``X = Y = 0``)
+   * - 11:0
+     - ``cost``
+     - unsigned, 0 to 4094
+
+The plane of a hypothesis gives inverse depth ``d = a*X + b*Y + c`` at
+reference pixel ``(X, Y)``, in units of 2^-16. The cost field of a loaded
+hypothesis is not read. Every hypothesis that the engine writes carries the cost
+of its winning candidate.
+
+Each view ``v`` has twelve constants in registers: the 3x3 matrix ``A`` and the
+vector ``t``, all 24-bit signed numbers with 16 fraction bits.
+
+Candidates
+----------
+
+For the pixel ``(hx, hy)`` of colour ``c``, the seven candidates are, by index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Plane
+   * - 0
+     - own hypothesis at ``(hx, hy)``
+   * - 1
+     - left neighbour ``(hx - 1, hy)``
+   * - 2
+     - right neighbour ``(hx + 1, hy)``
+   * - 3
+     - upper neighbour ``(hx, hy - 1)``
+   * - 4
+     - lower neighbour ``(hx, hy + 1)``
+   * - 5
+     - own plane with perturbation 1
+   * - 6
+     - own plane with perturbation 2
+
+The neighbours have the other colour, so a half-iteration reads neighbours that
+it never writes. Halo neighbours are valid candidates.
+
+Perturbations
+~~~~~~~~~~~~~
+
+A 32-bit Galois LFSR with the polynomial x^32 + x^22 + x^2 + x + 1 supplies the
+perturbations. One step is: ``lsb = s & 1; s = s >> 1; if lsb: s = s ^ 0x80200003``.
+The state is loaded from ``SEED`` when a run starts (a zero seed loads 1) and
+is kept across half-iterations.
+
+For each pixel, perturbation 1 is formed first, then perturbation 2. Each first
+advances the LFSR by 24 steps, then reads three signed 8-bit fields of the new
+state: ``ra = s[7:0]``, ``rb = s[15:8]`` and ``rc = s[23:16]``. With the shifts
+``sab`` and ``sc`` of that perturbation from the ``PERTURB`` register:
+
+| ``a' = sat_16(a + (ra << sab))``
+| ``b' = sat_16(b + (rb << sab))``
+| ``c' = sat_20(c + (rc << sc))``
+
+The shifts are used as written, 0 to 15.
+
+Homography setup
+----------------
+
+For candidate plane ``p = (a, b, c)`` and view ``v``, each of the nine entries of
+``H = A + t * p^T`` is
+
+``H[r][k] = sat_24(A[r][k] + round(t[r] * p[k], 16))``
+
+with ``p[0] = a``, ``p[1] = b`` and ``p[2] = c``. The products are exact before
+the rounding (24 by 20 bits).
+
+Window samples
+--------------
+
+The 5x5 window of the pixel at reference ``(X0, Y0)`` has the samples
+``(X0 + dx, Y0 + dy)`` with ``dx`` and ``dy`` from -2 to 2. Samples are
+numbered row by row, ``dy`` outer, ``dx`` inner, both rising. The reference value
+``r`` of a sample is the reference tile pixel at ``(X, Y)``.
+
+Projection
+~~~~~~~~~~
+
+Each sample is projected exactly:
+
+``h_r = H[r][0]*X + H[r][1]*Y + H[r][2]`` for ``r`` = 0, 1, 2
+
+``w = h_2``. When ``w <= 0`` the sample is out of view: its source value ``s`` is
+0 and it needs no fetch.
+
+Reciprocal
+~~~~~~~~~~
+
+For ``w > 0``, let ``e`` be the bit position of the leading one of ``w`` and
+``n = w << (30 - e)``, so that bit 30 of ``n`` is set.
+
+1. Table: ``i = n[29:23]`` and ``r0 = T[i]``, where
+   ``T[i] = ((2^25 div (257 + 2i)) + 1) >> 1`` for ``i`` from 0 to 127
+   (``T[0]`` = 65281, ``T[127]`` = 32832).
+2. Newton step: ``m = n >> 14`` (17 bits), ``q = round(m * r0, 16)``,
+   ``g = 2^17 - q`` and ``r1 = round(r0 * g, 16)``.
+
+``r1 / 2^(16 + e)`` approximates ``1 / w``.
+
+Source coordinates
+~~~~~~~~~~~~~~~~~~
+
+``u4 = round(h_0 * r1, 12 + e)`` and ``v4 = round(h_1 * r1, 12 + e)``. These are the
+source coordinates with 4 fraction bits. ``ui = u4 >> 4`` and ``vi = v4 >> 4`` (floor),
+``fx = u4 & 15`` and ``fy = v4 & 15``.
+
+The sample is in the tile when ``0 <= ui <= 126`` and ``0 <= vi <= 62``, so that
+all four footprint pixels exist. Otherwise it is out of view, with ``s`` = 0.
+
+Bilinear interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``p00`` at ``(ui, vi)``, ``p01`` at ``(ui + 1, vi)``, ``p10`` at ``(ui, vi + 1)``
+and ``p11`` at ``(ui + 1, vi + 1)``:
+
+``s = round((16-fx)(16-fy) p00 + fx(16-fy) p01 + (16-fx) fy p10 + fx fy p11, 8)``
+
+``s`` is 8 bits unsigned.
+
+NCC and cost
+~~~~~~~~~~~~
+
+For each candidate and view, the 25 samples give five sums: ``Sr``, ``Ss``,
+``Srr``, ``Sss`` and ``Srs``. Out-of-view samples count with ``s`` = 0. Then
+
+| ``cov = 25*Srs - Sr*Ss`` (27 bits signed)
+| ``vr = 25*Srr - Sr*Sr`` and ``vs = 25*Sss - Ss*Ss`` (26 bits unsigned)
+
+When ``vr`` or ``vs`` is 0, the view cost is 1024. Otherwise both are
+normalized for a reciprocal square root. For ``x`` in ``{vr, vs}``, ``ex`` is the
+bit position of the leading one and ``nx = ex & ~1`` (even). The index is
+``ix = x >> (nx - 4)`` when ``nx >= 4`` and ``x << (4 - nx)`` otherwise, so
+``16 <= ix <= 63``. The table is ``Q[i] = round(2^18 / sqrt(i))`` for ``i`` from 16
+to 63, computed exactly as the largest integer ``Q`` with ``(2Q - 1)^2 * i <= 2^38``
+(``Q[16]`` = 65536, ``Q[63]`` = 33027).
+
+| ``g = round(Q[ir] * Q[is], 16)`` (17 bits)
+| ``ncc = round(cov * g, 6 + (nr + ns)/2)``, then clamped to -1024 to 1024
+| ``view_cost = min(1024 - ncc, 2047)``
+
+``view_cost`` is 11 bits, 0 for a perfect match and 2047 for an inverted one.
+
+The candidate cost is the sum of the two lowest of its three view costs, 12 bits
+and at most 4094, so it never wraps. The candidate with the lowest cost wins.
+Equal costs go to the lower candidate index. The winner's plane and cost are
+written back as the pixel's new hypothesis.
+
+Memories
+--------
+
+All memories are single-port, 256 words, with no write mask. Each sits behind a
+wrapper with its own clock gate, enabled only in a cycle with an access. Read data
+is valid in the cycle after the access and is registered by its consumer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Size
+     - Contents
+     - Address of a pixel
+   * - ``u_src_v0_even`` to ``u_src_v2_odd``
+     - 256x128
+     - rows of one parity of source view v, 16 pixels a word
+     - ``(v >> 1) * 8 + (u >> 4)``, pixel ``u & 15`` in bits ``8k+7:8k``
+   * - ``u_ref``
+     - 256x64
+     - reference tile, 8 pixels a word, 5 words a row
+     - ``Y * 5 + (X >> 3)``, pixel ``X & 7``; words 0 to 169 are used
+   * - ``u_hyp_red``, ``u_hyp_black``
+     - 256x128
+     - hypotheses of one colour, two a word
+     - ``hy * 8 + (j >> 1)`` with ``j = hx >> 1``; even ``j`` in bits 63:0
+
+Reference pixels at ``X`` from 34 to 39 fill the last word of a row and are never
+read.
+
+Write-back of a word
+~~~~~~~~~~~~~~~~~~~~
+
+Because a write replaces both hypotheses of a word, a word is written once both of
+its pixels are decided. In a half-iteration the two interior pixels of a word are
+consecutive in pass order. Where the partner is a halo pixel, its value is the one
+read with the own plane. The value written for the first pixel is held until
+the second is decided.
+
+Tile stream
+-----------
+
+The tile stream is AXI4-Stream, 128 bits, from the tile DMA. ``tile_tuser`` is
+the segment code of each beat. A load takes five segments, in this order, each
+ended by ``tile_tlast`` on its last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Segment
+     - Beats
+     - Beat ``k`` carries
+   * - 0
+     - reference tile
+     - 85
+     - reference words ``2k`` (bits 63:0) and ``2k + 1`` (bits 127:64)
+   * - 1, 2, 3
+     - source views 0, 1, 2
+     - 512
+     - row ``k >> 3``, pixels ``16*(k & 7)`` to ``16*(k & 7) + 15``, lowest pixel
+       in bits 7:0; written to the memory of that row's parity
+   * - 4
+     - starting hypotheses
+     - 512
+     - beats 0 to 255 are red memory words 0 to 255, beats 256 to 511 are black
+       memory words 0 to 255, as stored
+
+A beat whose ``tile_tlast`` comes before the segment's last beat ends that
+segment early. The words that were not sent keep their earlier contents, the load
+goes on with the next segment, and ``STATUS.EARLY_TLAST`` is set. When the last
+beat of a segment has no ``tile_tlast``, further beats are accepted and dropped
+up to and including the next beat with ``tile_tlast``, and ``STATUS.LATE_TLAST`` is
+set. A beat whose ``tile_tuser`` differs from the expected segment code is taken
+as a beat of the expected segment, and ``STATUS.TUSER_MISMATCH`` is set. The three
+flags clear when the next run starts. The load ends after the last segment.
+
+``tile_tready`` is high only in the load phase, and low while the clk domain is
+in reset. A beat is taken on each clock edge with ``tile_tvalid`` and
+``tile_tready`` high. Gaps in ``tile_tvalid`` are allowed anywhere.
+
+Result stream
+-------------
+
+The result stream is AXI4-Stream, 64 bits, to the depth-fusion block. In the
+unload phase, the engine sends the 900 interior hypotheses in raster order
+(``hy`` from 1 to 30, then ``hx`` from 1 to 30), one a beat, in the format above.
+``res_tlast`` marks the 900th beat. ``res_tready`` may stay low for any time; a
+beat is held until it is accepted. ``res_tvalid`` is low while the clk domain is
+in reset. ``res_done`` rises in the cycle after the last beat is accepted and
+falls when the next run starts.
+
+Schedule and throughput
+-----------------------
+
+The sample stream
+~~~~~~~~~~~~~~~~~
+
+A pixel's 525 samples (7 candidates, 3 views, 25 samples) are issued as one
+stream, candidate by candidate. The 75 samples of a candidate form 15 groups,
+each one window row of one view, in the order row 0 of views 0, 1 and 2, then
+row 1 of views 0, 1 and 2, and so on. The streams of consecutive pixels of a
+half-iteration follow each other without a gap. Each cycle the lanes take the
+next ``LANES`` samples of the stream, a bundle, which may span two groups,
+candidates or pixels. The last bundle of a half-iteration may be short.
+
+Every sample carries its pass index, candidate, view and sample number and its
+reference value, so that the ends of two pixels can share the pipe.
+
+The sample pipe
+~~~~~~~~~~~~~~~
+
+A sample takes at most 22 cycles from the window coordinate register to the NCC
+accumulator, plus the stall cycles that its bundle meets at the fetch stage. The
+stage allocation is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - projection
+     - 3
+   * - reciprocal table and normalize
+     - 1
+   * - Newton step
+     - 3
+   * - coordinate multiplies
+     - 2
+   * - sample coordinate register and bounds compare
+     - 1
+   * - fetch decision
+     - 1
+   * - channel address register and memory read
+     - 2
+   * - footprint select and transport
+     - 1
+   * - interpolation
+     - 2
+   * - NCC products
+     - 2
+   * - accumulate
+     - 1
+   * - total (3 spare)
+     - 19
+
+Out-of-view samples pass the fetch stages without a fetch and reach the
+accumulator at the same depth.
+
+The fetch rule
+~~~~~~~~~~~~~~
+
+Each of the six source memories can read one word a cycle and holds the last word
+it read. The held words are forgotten at the start of every half-iteration. For
+a bundle at the fetch stage:
+
+1. For each memory ``m``, the needed list holds, in the order of the bundle's lane
+   slots, the words that the bundle's in-tile samples need from ``m``: for a
+   sample, the row ``vi`` and ``vi + 1`` words at columns ``ui >> 4`` and
+   ``(ui + 1) >> 4`` of its view, in column order, each address listed once.
+2. The read list of ``m`` is its needed list without the held word.
+3. The bundle stays at the fetch stage for ``k = max(1, longest read list)``
+   cycles. Memory ``m`` reads its read list one word a cycle, and then holds
+   the last word of it.
+
+The stages ahead of the fetch stage hold for the ``k - 1`` stall cycles.
+Every sample of the bundle leaves the fetch stage with its full footprint.
+
+Throughput
+~~~~~~~~~~
+
+The nominal figure is ``21 * ceil(25 / LANES)`` cycles a pixel, 189 at three
+lanes. The measured figure ``pixel_cycles`` is ``PERF_CYCLES / 200``:
+``PERF_CYCLES`` counts the clk cycles from the cycle in which the first sample of
+pass index ``PERF_START`` issues to the cycle in which the first sample of pass
+index ``PERF_START + 200`` issues, in the first half-iteration of a run. On the
+workload it must be at most 1.2 times the nominal figure. The reference model
+counts the bundles and their stall cycles by the fetch rule and predicts
+``PERF_CYCLES`` within 2%.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Domain
+     - Period in ``func``
+     - Period in ``shift``
+   * - ``clk``
+     - datapath, memories, streams, register file
+     - 0.889 ns
+     - 10 ns
+   * - ``regclk``
+     - register port front end
+     - 4.0 ns
+     - 10 ns
+
+The clocks are asynchronous to each other. ``rst_n`` resets the clk domain and
+``reg_rst_n`` the regclk domain. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain; every other flip-flop has a
+synchronous reset or none. The handshake outputs ``tile_tready``, ``res_tvalid``
+and ``reg_ack`` are gated by their domain's synchronizer output, so they fall as
+soon as the reset is asserted and no transfer completes on the first edge of a
+reset.
+
+Reset of the clk domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine returns to idle, every register takes its reset value, ``res_done``
+falls and the stream handshakes stop. The memories keep their contents. A tile
+beat or result beat in flight is lost, and the DMA and fusion block must start
+the tile again. The register front end is not reset. It keeps an access in
+flight and completes it as described under the register port.
+
+Reset of the regclk domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end returns to idle and ``reg_ack`` falls. The engine and its registers
+are not affected. An access that the clk side has already sampled is performed
+once, and its acknowledge is dropped. The requester is reset by the same
+``reg_rst_n`` and must hold ``reg_req`` low while it is asserted. After the
+reset the front end takes a request only once it has seen ``reg_req`` low.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge port on ``regclk``.
+The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata``, raises
+``reg_req`` and holds all four until ``reg_ack`` rises. For a read, ``reg_rdata``
+is valid while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the
+engine lowers ``reg_ack``; a new request may start once ``reg_ack`` is low.
+
+The front end holds the address, direction and write data in registers without
+reset, and passes a request level to the clk domain through a two-flop
+synchronizer. The register file in the clk domain performs the access once, holds
+the read data, and returns an acknowledge level through a synchronizer. The
+front end raises ``reg_ack`` once it sees that level, and lowers it only after
+``reg_req`` has fallen. The held address, data and read data are qualified by
+these levels.
+
+The clk domain's reset state is synchronized into the regclk domain and is
+stretched to at least three regclk periods (16 clk cycles) after the clk reset
+ends. The front end reacts to it as follows.
+
+* A request in flight while the flag is high is withdrawn (the request level
+  falls) and raised again once the flag has fallen.
+* After its own reset, the clk side takes a request only after the stretched flag
+  has ended and it has then seen the request level low.
+
+An access acknowledged before a clk reset took effect before it. Any other access
+in flight is performed once after the clk side leaves reset. An access
+acknowledged within three regclk periods after a clk reset begins may have been
+performed before the reset and lost with it, because its acknowledge can already
+be in the synchronizer when the reset flag starts. Firmware must repeat a write
+that was acknowledged in that window.
+
+Register accesses while the engine runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to a configuration register (``ITER_HALVES``, ``SEED``, ``PERTURB``,
+``PERF_START`` and the view constants) while ``STATUS.BUSY`` is high is
+acknowledged and dropped, and ``STATUS.WRITE_IGNORED`` is set. A start while busy
+is dropped in the same way and sets ``STATUS.START_IGNORED``. Reads are
+performed at any time and return the value in the clk cycle in which the access
+is performed. Both flags clear when the next run starts.
+
+Scan and test
+-------------
+
+All flip-flops except the synchronizer stages are scan flip-flops, stitched by
+placement into eight chains of one clock each (seven on ``clk``, one on
+``regclk``), between ``scan_in[i]`` and ``scan_out[i]``. In the RTL the scan
+outputs are tied low, so that the port list never changes. In ``shift`` mode
+``scan_en`` is 1, both clocks run at 100 MHz, the clock gates are enabled through
+their test enable, and both resets are held inactive.
+
+Workload
+--------
+
+The workload is one tile of a nadir drone flight: overlapping consecutive
+frames, small yaw and scale near 1. It is generated by ``tests/cases/generate.py``
+with a fixed seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ground
+     - textured plane with gentle relief; inverse depth 1.0 +- 5% (``c`` near
+       65536)
+   * - view 0
+     - yaw +3 degrees, scale 1.00, baseline 12 pixels along u
+   * - view 1
+     - yaw -2 degrees, scale 1.02, baseline -10 pixels along u
+   * - view 2
+     - yaw +1 degree, scale 0.98, baseline 8 pixels along v
+   * - reference tile origin in the source tiles
+     - ``(u, v)`` near ``(47, 15)``
+   * - starting hypotheses
+     - fronto-parallel planes with inverse depth drawn uniformly from 0.8 to 1.2
+   * - registers
+     - ``ITER_HALVES`` 1, ``SEED`` 0x1D2C3B4A, ``PERTURB`` default, ``PERF_START``
+       100
+
+Derived sizes and margins
+-------------------------
+
+Section left for the floorplan, clock and power figures of the first placed
+design.
