@@ -194,7 +194,7 @@ as 0 and ignore writes.
    * - 0x0010
      - ``PERTURB``
      - RW
-     - 0x73A6
+     - 0x6082
      - bits 3:0 ``sab`` and 7:4 ``sc`` of perturbation 1, bits 11:8 ``sab``
        and 15:12 ``sc`` of perturbation 2
    * - 0x0014

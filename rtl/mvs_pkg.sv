@@ -51,7 +51,7 @@ package mvs_pkg;
   // register defaults
   localparam logic [7:0] DEFAULT_ITER_HALVES = 8'd2;
   localparam logic [31:0] DEFAULT_SEED = 32'h0000_0001;
-  localparam logic [15:0] DEFAULT_PERTURB = 16'h73A6;
+  localparam logic [15:0] DEFAULT_PERTURB = 16'h6082;
   localparam logic [8:0] DEFAULT_PERF_START = 9'd100;
   localparam logic [23:0] UNIT_Q16 = 24'h01_0000;
 

@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had only the
+requirements and the plan, each working concrete cases through it. A second
+review of the plan against the requirements added the cases S1 to S5. Every
+finding below held for the plan; the specification and the design carry the fix,
+and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A sample that misses its word is sent back to the window coordinate
+       register. At three lanes, a group at source columns 13.5 to 17.5 straddles
+       words 0 and 1; when it returns 11 cycles later the held word belongs to
+       another window row, so it misses again on every pass. Out-of-tile samples
+       and samples with w <= 0 can never fit a fetch.
+     - high
+     - Misses are served at the fetch stage: the bundle stays there until every
+       footprint is complete, one read per memory a cycle, with the stages ahead
+       held on a registered stall. Out-of-view samples finish at the bounds
+       compare with s = 0 (specification, The fetch rule).
+     - bench runs ``steep`` and ``edges`` (bit-exact against the model); the
+       pipe-depth assertion in ``source_fetch``; ``workload`` compares
+       ``PERF_CYCLES`` with the model's prediction within 2%
+   * - R2
+     - The last samples of pixel p reach the NCC products after issue has moved
+       to pixel p+1, so a single current window or H set gives them the wrong
+       pixel's data.
+     - high
+     - Every sample carries its pass index, candidate, view and reference value;
+       two live H sets and one being built; sums kept for every candidate in
+       flight.
+     - every bench run compares each pixel of each half-iteration bit-exact
+   * - R3
+     - The memories have no write mask. Pixels (4,2) and (6,2) share a word; the
+       second pixel's word is read before the first pixel's winner is written,
+       and its later write puts the first pixel's old plane back.
+     - high
+     - A word is written once both of its pixels are decided; a halo partner's
+       value comes from the read of the own plane.
+     - ``workload2`` checks the map after two half-iterations; every run
+       compares the whole map
+   * - R4
+     - A start write acknowledged just before ``rst_n`` falls is sometimes seen
+       by the regclk side and sometimes not; otherwise the still-high request
+       starts the engine again with default settings, and ``reg_ack`` can fall
+       while ``reg_req`` is high.
+     - high
+     - ``reg_ack`` falls only after ``reg_req``; the clk reset state is
+       synchronized into the regclk domain and stretched to three regclk
+       periods; the front end withdraws and re-raises a request in flight; the
+       outcomes are stated in the specification.
+     - bench run ``clk_reset``: a clk reset in each of the four handshake
+       phases, each followed by an access in the first cycle after the reset
+   * - R5
+     - A regclk reset cannot stop an access that the clk side has sampled; a
+       reset of the held address and data would then write zero to address
+       zero.
+     - medium
+     - The access is performed once and its acknowledge dropped; the held
+       address, direction and data have no reset.
+     - bench run ``reg_reset``: a regclk reset in each handshake phase, each
+       followed by an access
+   * - R6
+     - ``rst_n`` falls 0.3 ns before an edge with ``tile_tvalid`` high;
+       ``tile_tready`` is still 1 on that edge, the DMA retires the beat and the
+       loader drops it. The same holds for ``res_tvalid`` and ``reg_ack``.
+     - medium
+     - The three handshake outputs are gated by their domain's reset
+       synchronizer output; the path from the reset pin to the port is bounded
+       by ``set_max_delay``.
+     - bench runs ``clk_reset`` and ``reg_reset`` (assertions that no transfer
+       completes at or after the reset edge); the timing run reports the bounded
+       paths
+   * - R7
+     - With the footprint select inside each lane, every lane needs 1,536
+       fetched and held bits, which the 62 um lane band cannot carry on M4 and
+       M6.
+     - high
+     - The 2x2 footprint select for each lane slot sits in ``source_fetch``
+       beside the read-data registers; each lane receives 32 pixel bits and its
+       weights.
+     - first placed design: congestion map and global-route overflow in runs/
+   * - R8
+     - Hold buffers on about 1,180 memory inputs and on shift paths add about
+       8,000 cells after synthesis, so a lane count chosen at 50,000
+       synthesized cells ends near 58,000 placed.
+     - medium
+     - ``LANES`` is chosen on the placed cell count of a trial layout through
+       hold repair.
+     - trial layout through hold repair, with synthesized and placed counts in
+       runs/
+   * - S1
+     - Two 12-bit view costs of 2,100 sum to 4,200, which wraps to 104 in a
+       12-bit field, so a poor candidate beats a good one.
+     - high
+     - A view cost is 11 bits (0 to 2047), so the sum of the two best is at most
+       4,094 and fits the 12-bit cost.
+     - bench run ``edges`` (inverted and flat views reach the top of the range),
+       bit-exact against the model
+   * - S2
+     - At three lanes and 3 degrees of yaw, one bundle can need three words from
+       one memory (row 7 words 0 and 1, row 9 word 1). A single retry cycle
+       cannot fetch them.
+     - high
+     - The fetch rule keeps the bundle at the fetch stage for as many cycles as
+       its longest read list; the model counts the same cycles.
+     - bench run ``steep``, which has bundles with three or more reads on one
+       memory; ``PERF_CYCLES`` against the model
+   * - S3
+     - The clk side has sampled a start write and ``reg_rst_n`` pulses. A
+       requester that still holds ``reg_req`` high either starts the engine
+       twice or waits for an acknowledge that never comes.
+     - medium
+     - The requester is reset by ``reg_rst_n`` and holds ``reg_req`` low while
+       it is asserted; after the reset the front end takes a request only once
+       it has seen ``reg_req`` low.
+     - bench run ``reg_reset`` with a start write in each phase
+   * - S4
+     - A short ``rst_n`` pulse with no request pending: the clk side leaves reset,
+       takes a request raised just after, and the front end, acting on the
+       reset flag later, reissues it, so the access is performed twice.
+     - medium
+     - After its own reset the clk side takes a request only after the stretched
+       reset flag has ended and it has then seen the request level low.
+     - bench run ``clk_reset`` with a 1 ns reset pulse followed by a request on
+       the next regclk edge
+   * - S5
+     - An acknowledge already in the regclk synchronizer when ``rst_n`` falls
+       reaches ``reg_ack`` before the reset flag does, so a write erased by the
+       reset is reported as done.
+     - medium
+     - No fix in hardware: the specification states that an access acknowledged
+       within three regclk periods after a clk reset begins may have been lost,
+       and firmware repeats it.
+     - bench run ``clk_reset``: in that window either outcome is accepted, and
+       the repeated write is checked
