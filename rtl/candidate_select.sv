@@ -1,0 +1,213 @@
+module candidate_select
+  import mvs_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pass_start,
+  input  logic         pass_color,
+  input  logic         cand_take,
+  input  logic [8:0]   cand_pass_index,
+  input  logic [4:0]   cand_hx,
+  input  logic [4:0]   cand_hy,
+  input  logic [2:0]   cand_index,
+  input  logic [51:0]  cand_plane,
+  input  logic         cand_last,
+  input  logic [63:0]  cand_partner,
+  input  logic         cand_partner_halo,
+  output logic         select_ready,
+  input  logic         cost_valid,
+  input  logic [8:0]   cost_pass_index,
+  input  logic [2:0]   cost_index,
+  input  logic [32:0]  cost_view,
+  output logic         sel_wr_en,
+  output logic         sel_wr_color,
+  output logic [7:0]   sel_wr_addr,
+  output logic [127:0] sel_wr_data,
+  output logic         pass_done
+);
+
+  localparam int PLANE_DEPTH = 16;
+  localparam int PIXEL_DEPTH = 4;
+  localparam logic [2:0] LAST_CANDIDATE = 3'(CANDIDATES - 1);
+  localparam logic [8:0] LAST_PIXEL = 9'(PASS_PIXELS - 1);
+
+  // plane queue, candidate order
+  logic [51:0] plane_queue [PLANE_DEPTH];
+  logic [3:0]  plane_write_ptr;
+  logic [3:0]  plane_read_ptr;
+  logic [4:0]  plane_count;
+
+  // pixel queue, filled at the last candidate of a pixel
+  logic [4:1]  pixel_hx [PIXEL_DEPTH];
+  logic [4:0]  pixel_hy [PIXEL_DEPTH];
+  logic [63:0] pixel_partner [PIXEL_DEPTH];
+  logic        pixel_halo [PIXEL_DEPTH];
+  logic [1:0]  pixel_write_ptr;
+  logic [1:0]  pixel_read_ptr;
+  logic [2:0]  pixel_count;
+  logic        pixel_push;
+
+  logic        unused_fields;
+
+  // cost stage
+  logic [10:0] view_cost [VIEWS];
+  logic        cost_valid_q;
+  logic [2:0]  cost_index_q;
+  logic        cost_last_q;
+  logic [51:0] cost_plane_q;
+  logic [11:0] sum_01;
+  logic [11:0] sum_02;
+  logic [11:0] sum_12;
+  logic        less_01;
+  logic        less_02;
+  logic        less_12;
+
+  // selection stage
+  logic [11:0] candidate_cost;
+  logic        better;
+  logic [51:0] best_plane;
+  logic [11:0] best_cost;
+  logic        result_valid;
+  logic        result_last;
+  logic [63:0] result;
+
+  // write-back stage
+  logic        color;
+  logic [63:0] held;
+  logic [4:1]  head_hx;
+  logic        write_last;
+
+  assign unused_fields = ^{cand_pass_index, cand_hx[0], cand_last};
+
+  assign select_ready = (plane_count != 5'(PLANE_DEPTH)) && (pixel_count != 3'(PIXEL_DEPTH));
+  assign pixel_push = cand_take & (cand_index == LAST_CANDIDATE);
+
+  always_ff @(posedge clk) begin
+    if (cand_take)
+      plane_queue[plane_write_ptr] <= cand_plane;
+    if (pixel_push) begin
+      pixel_hx[pixel_write_ptr] <= cand_hx[4:1];
+      pixel_hy[pixel_write_ptr] <= cand_hy;
+      pixel_partner[pixel_write_ptr] <= cand_partner;
+      pixel_halo[pixel_write_ptr] <= cand_partner_halo;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      plane_write_ptr <= 4'd0;
+      plane_read_ptr <= 4'd0;
+      plane_count <= 5'd0;
+      pixel_write_ptr <= 2'd0;
+      pixel_read_ptr <= 2'd0;
+      pixel_count <= 3'd0;
+    end else begin
+      if (cand_take)
+        plane_write_ptr <= plane_write_ptr + 4'd1;
+      if (cost_valid)
+        plane_read_ptr <= plane_read_ptr + 4'd1;
+      plane_count <= plane_count + 5'(cand_take) - 5'(cost_valid);
+      if (pixel_push)
+        pixel_write_ptr <= pixel_write_ptr + 2'd1;
+      if (result_valid)
+        pixel_read_ptr <= pixel_read_ptr + 2'd1;
+      pixel_count <= pixel_count + 3'(pixel_push) - 3'(result_valid);
+    end
+  end
+
+  // pair sums and compares of the view costs
+  for (genvar view = 0; view < VIEWS; view++) begin : g_view
+    assign view_cost[view] = cost_view[view*11 +: 11];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start)
+      cost_valid_q <= 1'b0;
+    else
+      cost_valid_q <= cost_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cost_valid) begin
+      cost_index_q <= cost_index;
+      cost_last_q <= (cost_pass_index == LAST_PIXEL);
+      cost_plane_q <= plane_queue[plane_read_ptr];
+      sum_01 <= {1'b0, view_cost[0]} + {1'b0, view_cost[1]};
+      sum_02 <= {1'b0, view_cost[0]} + {1'b0, view_cost[2]};
+      sum_12 <= {1'b0, view_cost[1]} + {1'b0, view_cost[2]};
+      less_01 <= view_cost[0] < view_cost[1];
+      less_02 <= view_cost[0] < view_cost[2];
+      less_12 <= view_cost[1] < view_cost[2];
+    end
+  end
+
+  // two lowest view costs: drop the highest
+  always_comb begin
+    if (!less_01 && !less_02)
+      candidate_cost = sum_12;
+    else if (less_01 && !less_12)
+      candidate_cost = sum_02;
+    else
+      candidate_cost = sum_01;
+  end
+
+  // lowest cost wins, ties to the lower index
+  assign better = (cost_index_q == 3'd0) || (candidate_cost < best_cost);
+
+  always_ff @(posedge clk) begin
+    if (cost_valid_q && better) begin
+      best_plane <= cost_plane_q;
+      best_cost <= candidate_cost;
+    end
+    if (cost_valid_q && cost_index_q == LAST_CANDIDATE) begin
+      result <= better ? {cost_plane_q, candidate_cost} : {best_plane, best_cost};
+      result_last <= cost_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start)
+      result_valid <= 1'b0;
+    else
+      result_valid <= cost_valid_q && (cost_index_q == LAST_CANDIDATE);
+  end
+
+  // word write-back once both pixels of the word are decided
+  assign head_hx = pixel_hx[pixel_read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (pass_start)
+      color <= pass_color;
+  end
+
+  assign sel_wr_color = color;
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      sel_wr_addr <= {pixel_hy[pixel_read_ptr], head_hx[4:2]};
+      if (pixel_halo[pixel_read_ptr]) begin
+        if (head_hx[1])
+          sel_wr_data <= {result, pixel_partner[pixel_read_ptr]};
+        else
+          sel_wr_data <= {pixel_partner[pixel_read_ptr], result};
+      end else begin
+        sel_wr_data <= {result, held};
+      end
+      if (!head_hx[1])
+        held <= result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      sel_wr_en <= 1'b0;
+      write_last <= 1'b0;
+      pass_done <= 1'b0;
+    end else begin
+      sel_wr_en <= result_valid & (pixel_halo[pixel_read_ptr] | head_hx[1]);
+      write_last <= result_valid & result_last;
+      pass_done <= sel_wr_en & write_last;
+    end
+  end
+
+endmodule
