@@ -149,6 +149,9 @@ hypotheses in raster order and marks the last with ``res_tlast``.
      - the load waits
    * - beats offered outside the load phase
      - ``tile_tready`` is low, nothing is taken
+   * - reference segment (code 0)
+     - each beat fills two 64-bit memory words over two cycles, so
+       ``tile_tready`` is low in the cycle after each reference beat
    * - ``res_tready`` low for any number of cycles
      - the beat on ``res_tdata`` stays until taken; the engine waits
    * - ``rst_n`` asserted
@@ -156,12 +159,16 @@ hypotheses in raster order and marks the last with ``res_tlast``.
        given on that edge or while reset is held
    * - run started while ``res_done`` is high
      - ``res_done`` falls in the cycle after the start is performed
+   * - last result beat accepted
+     - ``res_done`` rises in the next cycle
 
 Registers
 ---------
 
-Addresses are byte addresses; every register is 32 bits. Unlisted addresses read
-as 0 and ignore writes.
+Addresses are byte addresses; every register is 32 bits. An address with bits
+1:0 other than 0, or one not listed, reads as 0 and ignores writes.
+``reg_rdata`` is valid only for reads; after a write it repeats the data of the
+last read.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +213,8 @@ as 0 and ignore writes.
      - ``PERF_CYCLES``
      - R
      - 0
-     - cycles of the throughput window; 0 until the window has ended
+     - cycles of the throughput window; 0 until the window has ended, and 0
+       when the first half-iteration ends before it does
    * - 0x001C
      - ``RUN_CYCLES``
      - R
