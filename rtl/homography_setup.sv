@@ -1,0 +1,239 @@
+module homography_setup
+  import mvs_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pass_start,
+
+  input  logic         cand_take,
+  input  logic [8:0]   cand_pass_index,
+  input  logic [4:0]   cand_hx,
+  input  logic [4:0]   cand_hy,
+  input  logic [2:0]   cand_index,
+  input  logic [51:0]  cand_plane,
+  input  logic         cand_last,
+  input  logic [863:0] cfg_view,
+  output logic         hs_ready,
+
+  output logic         head_valid,
+  output logic [8:0]   head_pass_index,
+  output logic [4:0]   head_hx,
+  output logic [4:0]   head_hy,
+  output logic [2:0]   head_index,
+  output logic         head_last,
+  input  logic [1:0]   head_view,
+  output logic [215:0] head_h,
+  input  logic         head_pop
+);
+
+  // three sets: the head, the next one and the one being built
+  logic [2:0]   slot_busy;
+  logic [2:0]   slot_done;
+  logic [647:0] slot_h [3];
+  logic [8:0]   slot_pass_index [3];
+  logic [4:0]   slot_hx [3];
+  logic [4:0]   slot_hy [3];
+  logic [2:0]   slot_index [3];
+  logic         slot_last [3];
+  logic [1:0]   write_slot;
+  logic [1:0]   read_slot;
+
+  // builder
+  logic        build_busy;
+  logic [3:0]  build_count;
+  logic [1:0]  build_slot;
+  logic [51:0] build_plane;
+  logic        take;
+
+  assign hs_ready = !slot_busy[write_slot] && (!build_busy || build_count == 4'd13);
+  assign take = cand_take && hs_ready;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  // operand select
+  logic        op_valid [2];
+  logic [23:0] op_t [2];
+  logic [19:0] op_p [2];
+  logic [23:0] op_a [2];
+  logic [4:0]  op_entry [2];
+
+  // entry e = 2 * build_count + j holds H[view][row][column] with e = 9 * view + 3 * row + column
+  for (genvar j = 0; j < 2; j++) begin : g_operand
+    logic [4:0] entry;
+    assign entry = 5'({build_count, 1'b0} + j);
+    assign op_valid[j] = build_busy && entry < 5'd27;
+    assign op_entry[j] = entry;
+
+    always_comb begin
+      op_a[j] = '0;
+      op_t[j] = '0;
+      op_p[j] = '0;
+      for (int c = 0; c < 14; c++) begin
+        if (build_count == 4'(c) && 2 * c + j < 27) begin
+          op_a[j] = cfg_view[((2 * c + j) / 9 * 12 + (2 * c + j) % 9) * 24 +: 24];
+          op_t[j] = cfg_view[((2 * c + j) / 9 * 12 + 9 + (2 * c + j) % 9 / 3) * 24 +: 24];
+          case ((2 * c + j) % 3)
+            0: op_p[j] = 20'($signed(build_plane[51:36]));
+            1: op_p[j] = 20'($signed(build_plane[35:20]));
+            default: op_p[j] = build_plane[19:0];
+          endcase
+        end
+      end
+    end
+  end
+
+  // multiplier pipeline, two lanes
+  logic               m0_valid [2];
+  logic               m0_last;
+  logic [1:0]         m0_slot;
+  logic [4:0]         m0_entry [2];
+  logic signed [23:0] m0_t [2];
+  logic [19:0]        m0_p [2];
+  logic signed [23:0] m0_a [2];
+
+  logic               m1_valid [2];
+  logic               m1_last;
+  logic [1:0]         m1_slot;
+  logic [4:0]         m1_entry [2];
+  logic signed [33:0] m1_low [2];
+  logic signed [33:0] m1_high [2];
+  logic signed [23:0] m1_a [2];
+
+  logic               m2_valid [2];
+  logic               m2_last;
+  logic [1:0]         m2_slot;
+  logic [4:0]         m2_entry [2];
+  logic signed [27:0] m2_rounded [2];
+  logic signed [23:0] m2_a [2];
+
+  logic [23:0]        result [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      m0_valid <= '{2{1'b0}};
+      m1_valid <= '{2{1'b0}};
+      m2_valid <= '{2{1'b0}};
+    end else begin
+      m0_valid <= op_valid;
+      m1_valid <= m0_valid;
+      m2_valid <= m1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m0_last <= build_count == 4'd13;
+    m0_slot <= build_slot;
+    m0_entry <= op_entry;
+    for (int j = 0; j < 2; j++) begin
+      m0_t[j] <= $signed(op_t[j]);
+      m0_p[j] <= op_p[j];
+      m0_a[j] <= $signed(op_a[j]);
+    end
+
+    m1_last <= m0_last;
+    m1_slot <= m0_slot;
+    m1_entry <= m0_entry;
+    m1_a <= m0_a;
+    for (int j = 0; j < 2; j++) begin
+      m1_low[j] <= 34'(m0_t[j]) * $signed({24'd0, m0_p[j][9:0]});
+      m1_high[j] <= 34'(m0_t[j]) * 34'($signed(m0_p[j][19:10]));
+    end
+
+    m2_last <= m1_last;
+    m2_slot <= m1_slot;
+    m2_entry <= m1_entry;
+    m2_a <= m1_a;
+    for (int j = 0; j < 2; j++) begin
+      m2_rounded[j] <= 28'(((44'(m1_high[j]) <<< 10) + 44'(m1_low[j]) + 44'sd32768) >>> 16);
+    end
+  end
+
+  // add A and saturate
+  for (genvar j = 0; j < 2; j++) begin : g_result
+    logic signed [28:0] sum;
+    assign sum = 29'(m2_a[j]) + 29'(m2_rounded[j]);
+    assign result[j] = (sum > 29'sd8388607) ? 24'h7FFFFF
+                     : (sum < -29'sd8388608) ? 24'h800000
+                     : sum[23:0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 3; s++) begin
+      for (int e = 0; e < 27; e++) begin
+        if (m2_valid[e % 2] && m2_slot == 2'(s) && m2_entry[e % 2] == 5'(e)) begin
+          slot_h[s][e*24 +: 24] <= result[e % 2];
+        end
+      end
+    end
+  end
+
+  // builder and slot state
+  always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      slot_busy <= '0;
+      slot_done <= '0;
+      write_slot <= 2'd0;
+      read_slot <= 2'd0;
+      build_busy <= 1'b0;
+      build_count <= 4'd0;
+      build_slot <= 2'd0;
+    end else begin
+      if (take) begin
+        slot_busy[write_slot] <= 1'b1;
+        slot_done[write_slot] <= 1'b0;
+        write_slot <= next_slot(write_slot);
+        build_slot <= write_slot;
+        build_busy <= 1'b1;
+        build_count <= 4'd0;
+      end else if (build_busy) begin
+        build_count <= build_count + 4'd1;
+        if (build_count == 4'd13) build_busy <= 1'b0;
+      end
+      if (m2_valid[0] && m2_last) begin
+        slot_done[m2_slot] <= 1'b1;
+      end
+      if (head_pop && head_valid) begin
+        slot_busy[read_slot] <= 1'b0;
+        slot_done[read_slot] <= 1'b0;
+        read_slot <= next_slot(read_slot);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      build_plane <= cand_plane;
+      slot_pass_index[write_slot] <= cand_pass_index;
+      slot_hx[write_slot] <= cand_hx;
+      slot_hy[write_slot] <= cand_hy;
+      slot_index[write_slot] <= cand_index;
+      slot_last[write_slot] <= cand_last;
+    end
+  end
+
+  // head of the queue
+  assign head_valid = slot_busy[read_slot] && slot_done[read_slot];
+  assign head_pass_index = slot_pass_index[read_slot];
+  assign head_hx = slot_hx[read_slot];
+  assign head_hy = slot_hy[read_slot];
+  assign head_index = slot_index[read_slot];
+  assign head_last = slot_last[read_slot];
+  always_comb begin
+    head_h = '0;
+    for (int s = 0; s < 3; s++) begin
+      for (int v = 0; v < 3; v++) begin
+        if (read_slot == 2'(s) && head_view == 2'(v)) head_h = slot_h[s][v*216 +: 216];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(head_pop && !head_valid));
+      assert (!(cand_take && !hs_ready));
+    end
+  end
+
+endmodule
