@@ -372,7 +372,7 @@ The sample pipe
 
 A sample takes at most 22 cycles from the window coordinate register to the NCC
 accumulator, plus the stall cycles that its bundle meets at the fetch stage. The
-stage allocation is:
+stages are:
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +385,11 @@ stage allocation is:
      - 1
    * - Newton step
      - 3
-   * - coordinate multiplies
-     - 2
-   * - sample coordinate register and bounds compare
+   * - coordinate multiplies: products, rounded sums, shift and range
+     - 3
+   * - sample coordinate register, bounds compare and read lists
      - 1
-   * - fetch decision
+   * - fetch stage: one read a memory a cycle
      - 1
    * - channel address register and memory read
      - 2
@@ -401,8 +401,14 @@ stage allocation is:
      - 2
    * - accumulate
      - 1
-   * - total (3 spare)
-     - 19
+   * - total (2 spare)
+     - 20
+
+A bundle reaches the fetch stage 12 cycles after it issues. The read lists and
+the number of cycles a bundle stays are worked out one stage ahead of the fetch
+stage, from the sample coordinate registers and from what each memory will hold
+after the bundles ahead of it, so the stall that holds the upstream stages comes
+from a flip-flop.
 
 Out-of-view samples pass the fetch stages without a fetch and reach the
 accumulator at the same depth.

@@ -19,7 +19,7 @@ SOURCE_MEMORIES = 6
 PERF_PIXELS = 200
 
 # issue to fetch stage, in cycles without stalls
-FETCH_DEPTH = 11
+FETCH_DEPTH = 12
 
 SEGMENTS = ((0, 85), (1, 512), (2, 512), (3, 512), (4, 512))
 

@@ -35,6 +35,9 @@ module result_stream (
   logic [1:0]  read_ptr;
   logic [1:0]  count;
   logic        pop;
+  logic [1:0]  read_next;
+  logic [63:0] head_data;
+  logic        head_last;
 
   // read issue, with room kept for the read in flight
   assign color = hx[0] ^ hy[0];
@@ -91,8 +94,8 @@ module result_stream (
   end
 
   assign res_tvalid = (count != 2'd0);
-  assign res_tdata = fifo_data[read_ptr];
-  assign res_tlast = res_tvalid & fifo_last[read_ptr];
+  assign res_tdata = head_data;
+  assign res_tlast = res_tvalid & head_last;
   assign pop = res_tvalid & res_tready;
   assign unload_done = pop & res_tlast;
 
@@ -100,6 +103,28 @@ module result_stream (
     if (inflight) begin
       fifo_data[write_ptr] <= read_word;
       fifo_last[write_ptr] <= inflight_last;
+    end
+  end
+
+  // queue head in registers
+  // The head entry is kept in its own registers, so that the result stream leaves from
+  // flip-flops and not through the read multiplexer.
+  always_comb begin
+    if (!rst_n || unload_start)
+      read_next = 2'd0;
+    else if (pop)
+      read_next = (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
+    else
+      read_next = read_ptr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (inflight && write_ptr == read_next) begin
+      head_data <= read_word;
+      head_last <= inflight_last;
+    end else begin
+      head_data <= fifo_data[read_next];
+      head_last <= fifo_last[read_next];
     end
   end
 
@@ -111,8 +136,7 @@ module result_stream (
     end else begin
       if (inflight)
         write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
-      if (pop)
-        read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
+      read_ptr <= read_next;
       count <= count + {1'b0, inflight} - {1'b0, pop};
     end
   end

@@ -298,27 +298,25 @@ module sample_lane
   end
 
   // coordinate partial products
-  logic signed [41:0] round_bit;
-  logic signed [41:0] u_low_part;
-  logic signed [39:0] u_high_part;
-  logic signed [41:0] v_low_part;
-  logic signed [39:0] v_high_part;
+  logic signed [38:0] u_low_part;
+  logic signed [38:0] u_high_part;
+  logic signed [38:0] v_low_part;
+  logic signed [38:0] v_high_part;
 
-  assign round_bit = 42'sd1 <<< (6'd11 + 6'(n3_exponent));
-  assign u_low_part = 42'(n3_h0) * $signed({34'd0, n3_reciprocal[7:0]}) + round_bit;
-  assign u_high_part = 40'(n3_h0) * $signed({32'd0, n3_reciprocal[15:8]});
-  assign v_low_part = 42'(n3_h1) * $signed({34'd0, n3_reciprocal[7:0]}) + round_bit;
-  assign v_high_part = 40'(n3_h1) * $signed({32'd0, n3_reciprocal[15:8]});
+  assign u_low_part = 39'(n3_h0) * $signed({31'd0, n3_reciprocal[7:0]});
+  assign u_high_part = 39'(n3_h0) * $signed({31'd0, n3_reciprocal[15:8]});
+  assign v_low_part = 39'(n3_h1) * $signed({31'd0, n3_reciprocal[7:0]});
+  assign v_high_part = 39'(n3_h1) * $signed({31'd0, n3_reciprocal[15:8]});
 
   logic               x1_valid;
   logic [7:0]         x1_ref;
   logic [18:0]        x1_tag;
   logic [4:0]         x1_exponent;
   logic               x1_visible;
-  logic signed [41:0] x1_u_low;
-  logic signed [39:0] x1_u_high;
-  logic signed [41:0] x1_v_low;
-  logic signed [39:0] x1_v_high;
+  logic signed [38:0] x1_u_low;
+  logic signed [38:0] x1_u_high;
+  logic signed [38:0] x1_v_low;
+  logic signed [38:0] x1_v_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,32 +339,64 @@ module sample_lane
     end
   end
 
-  // coordinate sums and shift
+  // coordinate sums with rounding
+  logic signed [47:0] round_bit;
   logic signed [47:0] u_sum;
   logic signed [47:0] v_sum;
-  logic [5:0]         coordinate_shift;
-  logic [47:0]        u_shifted;
-  logic [47:0]        v_shifted;
 
-  assign u_sum = (48'(x1_u_high) <<< 8) + 48'(x1_u_low);
-  assign v_sum = (48'(x1_v_high) <<< 8) + 48'(x1_v_low);
-  assign coordinate_shift = 6'd12 + 6'(x1_exponent);
-  assign u_shifted = 48'(u_sum >>> coordinate_shift);
-  assign v_shifted = 48'(v_sum >>> coordinate_shift);
+  assign round_bit = 48'sd1 <<< (6'd11 + 6'(x1_exponent));
+  assign u_sum = (48'(x1_u_high) <<< 8) + 48'(x1_u_low) + round_bit;
+  assign v_sum = (48'(x1_v_high) <<< 8) + 48'(x1_v_low) + round_bit;
+
+  logic               x2_valid;
+  logic [7:0]         x2_ref;
+  logic [18:0]        x2_tag;
+  logic [4:0]         x2_exponent;
+  logic               x2_visible;
+  logic signed [47:0] x2_u;
+  logic signed [47:0] x2_v;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      coord_valid <= 1'b0;
+      x2_valid <= 1'b0;
     end else if (advance) begin
-      coord_valid <= x1_valid;
+      x2_valid <= x1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      coord_ref <= x1_ref;
-      coord_tag <= x1_tag;
-      coord_visible <= x1_visible;
+      x2_ref <= x1_ref;
+      x2_tag <= x1_tag;
+      x2_exponent <= x1_exponent;
+      x2_visible <= x1_visible;
+      x2_u <= u_sum;
+      x2_v <= v_sum;
+    end
+  end
+
+  // coordinate shift
+  logic [5:0]  coordinate_shift;
+  logic [47:0] u_shifted;
+  logic [47:0] v_shifted;
+
+  assign coordinate_shift = 6'd12 + 6'(x2_exponent);
+  assign u_shifted = 48'(x2_u >>> coordinate_shift);
+  assign v_shifted = 48'(x2_v >>> coordinate_shift);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coord_valid <= 1'b0;
+    end else if (advance) begin
+      coord_valid <= x2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      coord_ref <= x2_ref;
+      coord_tag <= x2_tag;
+      coord_visible <= x2_visible;
       coord_u <= u_shifted[10:0];
       coord_u_low <= (u_shifted[47:11] == '0);
       coord_v <= v_shifted[9:0];

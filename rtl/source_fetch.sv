@@ -31,45 +31,146 @@ module source_fetch
 
   localparam int ENTRIES = 2 * LANES;
 
-  // bounds compare
+  function automatic logic at_most_one(input logic [ENTRIES-1:0] bits);
+    logic seen;
+    logic many;
+    seen = 1'b0;
+    many = 1'b0;
+    for (int n = 0; n < ENTRIES; n++) begin
+      many = many | (seen & bits[n]);
+      seen = seen | bits[n];
+    end
+    return !many;
+  endfunction
+
+  // bounds compare and footprint words of the arriving bundle
   logic [LANES-1:0] c_in_tile;
+  logic [1:0]       c_view [LANES];
+  logic             c_pair [LANES];
+  logic [7:0]       c_word_even [LANES][2];
+  logic [7:0]       c_word_odd [LANES][2];
 
   for (genvar l = 0; l < LANES; l++) begin : g_bounds
+    logic [6:0] ui;
+    logic [5:0] vi;
+    logic [4:0] row_even;
+    logic [4:0] row_odd;
+    logic [2:0] column;
+    assign ui = coord_u[l*11 + 4 +: 7];
+    assign vi = coord_v[l*10 + 4 +: 6];
     assign c_in_tile[l] = coord_valid[l] && coord_visible[l]
-                       && coord_u_low[l] && (coord_u[l*11 + 4 +: 7] != 7'd127)
-                       && coord_v_low[l] && (coord_v[l*10 + 4 +: 6] != 6'd63);
+                       && coord_u_low[l] && (ui != 7'd127)
+                       && coord_v_low[l] && (vi != 6'd63);
+    assign c_view[l] = coord_tag[l*19 + 5 +: 2];
+    assign c_pair[l] = (ui[3:0] == 4'd15);
+    assign row_even = 5'((6'(vi) + 6'd1) >> 1);
+    assign row_odd = vi[5:1];
+    assign column = ui[6:4];
+    assign c_word_even[l][0] = {row_even, column};
+    assign c_word_even[l][1] = {row_even, 3'(column + 3'd1)};
+    assign c_word_odd[l][0] = {row_odd, column};
+    assign c_word_odd[l][1] = {row_odd, 3'(column + 3'd1)};
+  end
+
+  // fetch rule, applied as the bundle arrives
+  // The read lists are formed one stage ahead of the fetch stage, against the words that the
+  // memories will hold once every bundle ahead has read, so that the stay of a bundle and the
+  // stall are known from registers.
+  logic [5:0]         held_valid;
+  logic [7:0]         held_addr [6];
+  logic [ENTRIES-1:0] c_list [6];
+  logic [7:0]         c_entry [6][ENTRIES];
+  logic [7:0]         c_last [6];
+  logic [5:0]         c_single;
+  logic               c_final;
+  logic [3:0]         c_held [LANES];
+
+  for (genvar m = 0; m < 6; m++) begin : g_memory
+    logic [ENTRIES-1:0] needed;
+
+    for (genvar n = 0; n < ENTRIES; n++) begin : g_entry
+      localparam int LANE = n / 2;
+      localparam int WORD = n % 2;
+      assign c_entry[m][n] = (m % 2 == 1) ? c_word_odd[LANE][WORD] : c_word_even[LANE][WORD];
+      assign needed[n] = c_in_tile[LANE]
+                      && (c_view[LANE] == 2'(m / 2))
+                      && (WORD == 0 || c_pair[LANE]);
+    end
+
+    always_comb begin
+      c_list[m] = '0;
+      for (int n = 0; n < ENTRIES; n++) begin
+        logic first;
+        first = needed[n];
+        for (int p = 0; p < n; p++) begin
+          if (needed[p] && c_entry[m][p] == c_entry[m][n]) first = 1'b0;
+        end
+        if (held_valid[m] && held_addr[m] == c_entry[m][n]) first = 1'b0;
+        c_list[m][n] = first;
+      end
+    end
+
+    always_comb begin
+      c_last[m] = held_addr[m];
+      for (int n = 0; n < ENTRIES; n++) begin
+        if (c_list[m][n]) c_last[m] = c_entry[m][n];
+      end
+    end
+
+    assign c_single[m] = at_most_one(c_list[m]);
+  end
+
+  assign c_final = (c_single == '1);
+
+  for (genvar l = 0; l < LANES; l++) begin : g_held_match
+    logic [2:0] even_memory;
+    logic [2:0] odd_memory;
+    assign even_memory = {c_view[l], 1'b0};
+    assign odd_memory = {c_view[l], 1'b1};
+    assign c_held[l][0] = held_valid[even_memory] && held_addr[even_memory] == c_word_even[l][0];
+    assign c_held[l][1] = held_valid[even_memory] && held_addr[even_memory] == c_word_even[l][1];
+    assign c_held[l][2] = held_valid[odd_memory] && held_addr[odd_memory] == c_word_odd[l][0];
+    assign c_held[l][3] = held_valid[odd_memory] && held_addr[odd_memory] == c_word_odd[l][1];
   end
 
   // fetch stage and skid
-  logic             d_valid;
-  logic             d_new;
-  logic [LANES-1:0] d_lane_valid;
-  logic [LANES-1:0] d_in_tile;
-  logic [6:0]       d_ui [LANES];
-  logic [5:0]       d_vi [LANES];
-  logic [3:0]       d_fy [LANES];
-  logic [7:0]       d_ref [LANES];
-  logic [18:0]      d_tag [LANES];
+  logic               d_valid;
+  logic               d_new;
+  logic               d_final;
+  logic [ENTRIES-1:0] d_list [6];
+  logic [3:0]         d_held [LANES];
+  logic [LANES-1:0]   d_lane_valid;
+  logic [LANES-1:0]   d_in_tile;
+  logic [6:0]         d_ui [LANES];
+  logic [3:0]         d_fx [LANES];
+  logic [5:0]         d_vi [LANES];
+  logic [3:0]         d_fy [LANES];
+  logic [7:0]         d_ref [LANES];
+  logic [18:0]        d_tag [LANES];
 
-  logic             skid_valid;
-  logic [LANES-1:0] skid_lane_valid;
-  logic [LANES-1:0] skid_in_tile;
-  logic [6:0]       skid_ui [LANES];
-  logic [3:0]       skid_fx [LANES];
-  logic [5:0]       skid_vi [LANES];
-  logic [3:0]       skid_fy [LANES];
-  logic [7:0]       skid_ref [LANES];
-  logic [18:0]      skid_tag [LANES];
-
-  logic [3:0]       d_fx [LANES];
+  logic               skid_valid;
+  logic               skid_final;
+  logic [ENTRIES-1:0] skid_list [6];
+  logic [3:0]         skid_held [LANES];
+  logic [LANES-1:0]   skid_lane_valid;
+  logic [LANES-1:0]   skid_in_tile;
+  logic [6:0]         skid_ui [LANES];
+  logic [3:0]         skid_fx [LANES];
+  logic [5:0]         skid_vi [LANES];
+  logic [3:0]         skid_fy [LANES];
+  logic [7:0]         skid_ref [LANES];
+  logic [18:0]        skid_tag [LANES];
 
   logic c_move;
   logic d_leave;
   logic d_free;
   logic stall;
+  logic rest_final;
 
+  // every enable below comes from registers
   assign c_move = !stall && (|coord_valid);
-  assign d_free = !d_valid || d_leave;
+  assign d_leave = d_valid && d_final;
+  assign d_free = !d_valid || d_final;
   assign pipe_hold = stall;
   assign fetch_leave = d_leave;
 
@@ -80,7 +181,7 @@ module source_fetch
       skid_valid <= 1'b0;
       stall <= 1'b0;
     end else begin
-      stall <= d_valid && !d_leave;
+      stall <= d_valid && !d_final;
       d_new <= 1'b0;
       if (d_free) begin
         d_valid <= skid_valid || c_move;
@@ -95,7 +196,26 @@ module source_fetch
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || pass_start) begin
+      held_valid <= '0;
+    end else if (c_move) begin
+      for (int m = 0; m < 6; m++) begin
+        if (c_list[m] != '0) held_valid[m] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_move) begin
+      held_addr <= c_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (d_free && skid_valid) begin
+      d_final <= skid_final;
+      d_list <= skid_list;
+      d_held <= skid_held;
       d_lane_valid <= skid_lane_valid;
       d_in_tile <= skid_in_tile;
       d_ui <= skid_ui;
@@ -105,6 +225,9 @@ module source_fetch
       d_ref <= skid_ref;
       d_tag <= skid_tag;
     end else if (d_free) begin
+      d_final <= c_final;
+      d_list <= c_list;
+      d_held <= c_held;
       d_lane_valid <= coord_valid;
       d_in_tile <= c_in_tile;
       for (int l = 0; l < LANES; l++) begin
@@ -115,11 +238,17 @@ module source_fetch
         d_ref[l] <= coord_ref[l*8 +: 8];
         d_tag[l] <= coord_tag[l*19 +: 19];
       end
+    end else begin
+      d_final <= rest_final;
+      d_list <= rest;
     end
   end
 
   always_ff @(posedge clk) begin
     if (c_move && !d_free) begin
+      skid_final <= c_final;
+      skid_list <= c_list;
+      skid_held <= c_held;
       skid_lane_valid <= coord_valid;
       skid_in_tile <= c_in_tile;
       for (int l = 0; l < LANES; l++) begin
@@ -133,9 +262,8 @@ module source_fetch
     end
   end
 
-  // footprint words of each lane
+  // one read a cycle from each list
   logic [1:0] d_view [LANES];
-  logic       d_pair [LANES];
   logic [7:0] word_even [LANES][2];
   logic [7:0] word_odd [LANES][2];
 
@@ -144,7 +272,6 @@ module source_fetch
     logic [4:0] row_odd;
     logic [2:0] column;
     assign d_view[l] = d_tag[l][6:5];
-    assign d_pair[l] = (d_ui[l][3:0] == 4'd15);
     assign row_even = 5'((6'(d_vi[l]) + 6'd1) >> 1);
     assign row_odd = d_vi[l][5:1];
     assign column = d_ui[l][6:4];
@@ -154,56 +281,33 @@ module source_fetch
     assign word_odd[l][1] = {row_odd, 3'(column + 3'd1)};
   end
 
-  // fetch rule
-  logic [5:0]          held_valid;
-  logic [7:0]          held_addr [6];
-  logic [ENTRIES-1:0]  remaining [6];
-  logic [ENTRIES-1:0]  needed [6];
-  logic [ENTRIES-1:0]  read_list [6];
-  logic [ENTRIES-1:0]  current [6];
-  logic [ENTRIES-1:0]  pick [6];
-  logic [ENTRIES-1:0]  rest [6];
-  logic [7:0]          entry_addr [6][ENTRIES];
-  logic [7:0]          pick_addr [6];
-  logic [5:0]          pending;
+  logic [ENTRIES-1:0] pick [6];
+  logic [ENTRIES-1:0] rest [6];
+  logic [7:0]         pick_addr [6];
+  logic [5:0]         rest_single;
 
-  for (genvar m = 0; m < 6; m++) begin : g_memory
+  for (genvar m = 0; m < 6; m++) begin : g_read
+    logic [7:0] entry_addr [ENTRIES];
+
     for (genvar n = 0; n < ENTRIES; n++) begin : g_entry
       localparam int LANE = n / 2;
       localparam int WORD = n % 2;
-      assign entry_addr[m][n] = (m % 2 == 1) ? word_odd[LANE][WORD] : word_even[LANE][WORD];
-      assign needed[m][n] = d_lane_valid[LANE] && d_in_tile[LANE]
-                         && (d_view[LANE] == 2'(m / 2))
-                         && (WORD == 0 || d_pair[LANE]);
+      assign entry_addr[n] = (m % 2 == 1) ? word_odd[LANE][WORD] : word_even[LANE][WORD];
     end
 
-    always_comb begin
-      read_list[m] = '0;
-      for (int n = 0; n < ENTRIES; n++) begin
-        logic first;
-        first = needed[m][n];
-        for (int p = 0; p < n; p++) begin
-          if (needed[m][p] && entry_addr[m][p] == entry_addr[m][n]) first = 1'b0;
-        end
-        if (held_valid[m] && held_addr[m] == entry_addr[m][n]) first = 1'b0;
-        read_list[m][n] = first;
-      end
-    end
-
-    assign current[m] = d_new ? read_list[m] : remaining[m];
-    assign pick[m] = current[m] & (~current[m] + ENTRIES'(1));
-    assign rest[m] = current[m] & ~pick[m];
-    assign pending[m] = (rest[m] != '0);
+    assign pick[m] = d_list[m] & (~d_list[m] + ENTRIES'(1));
+    assign rest[m] = d_list[m] & ~pick[m];
+    assign rest_single[m] = at_most_one(rest[m]);
 
     always_comb begin
       pick_addr[m] = '0;
       for (int n = 0; n < ENTRIES; n++) begin
-        if (pick[m][n]) pick_addr[m] = entry_addr[m][n];
+        if (pick[m][n]) pick_addr[m] = entry_addr[n];
       end
     end
   end
 
-  assign d_leave = d_valid && (pending == '0);
+  assign rest_final = (rest_single == '1);
 
   // channel address register
   logic [5:0] e_en;
@@ -211,28 +315,17 @@ module source_fetch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_valid <= '0;
       e_en <= '0;
     end else begin
       for (int m = 0; m < 6; m++) begin
-        e_en[m] <= d_valid && (current[m] != '0);
-        if (d_valid && current[m] != '0) begin
-          held_valid[m] <= 1'b1;
-        end
-      end
-      if (pass_start) begin
-        held_valid <= '0;
+        e_en[m] <= d_valid && (d_list[m] != '0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 6; m++) begin
-      if (d_valid) begin
-        remaining[m] <= rest[m];
-      end
-      if (d_valid && current[m] != '0) begin
-        held_addr[m] <= pick_addr[m];
+      if (d_valid && d_list[m] != '0) begin
         e_addr[m] <= pick_addr[m];
       end
     end
@@ -289,18 +382,6 @@ module source_fetch
   logic [6:0]       ctx_ui [3][LANES];
   logic [5:0]       ctx_vi [3][LANES];
   logic [3:0]       ctx_held [3][LANES];
-  logic [3:0]       held_match [LANES];
-
-  for (genvar l = 0; l < LANES; l++) begin : g_held_match
-    logic [2:0] even_memory;
-    logic [2:0] odd_memory;
-    assign even_memory = {d_view[l], 1'b0};
-    assign odd_memory = {d_view[l], 1'b1};
-    assign held_match[l][0] = held_valid[even_memory] && held_addr[even_memory] == word_even[l][0];
-    assign held_match[l][1] = held_valid[even_memory] && held_addr[even_memory] == word_even[l][1];
-    assign held_match[l][2] = held_valid[odd_memory] && held_addr[odd_memory] == word_odd[l][0];
-    assign held_match[l][3] = held_valid[odd_memory] && held_addr[odd_memory] == word_odd[l][1];
-  end
 
   always_ff @(posedge clk) begin
     if (d_new) begin
@@ -308,7 +389,7 @@ module source_fetch
       ctx_view[0] <= d_view;
       ctx_ui[0] <= d_ui;
       ctx_vi[0] <= d_vi;
-      ctx_held[0] <= held_match;
+      ctx_held[0] <= d_held;
     end
     if (d_new_1) begin
       ctx_in_tile[1] <= ctx_in_tile[0];
