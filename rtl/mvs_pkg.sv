@@ -1,7 +1,7 @@
 package mvs_pkg;
 
   // engine size
-  localparam int LANES = 3;
+  localparam int LANES = 2;
   localparam int VIEWS = 3;
   localparam int CANDIDATES = 7;
   localparam int WINDOW_SAMPLES = 25;
