@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_db $::env(RESULTS_DIR)/6_repair.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# A path that no repair can meet, such as a port-to-port path under a crossing
+# bound, would otherwise stop the repair of all the others.
+set_opt_config -close_reachable 1
+
+set block [ord::get_db_block]
+
+# memories off the tree
+# The tree builder would give the memories a macro tree of their own, clocked well
+# before the registers. Their clock pins are taken off until the register tree
+# stands, so each memory's clock gate sits on it as an ordinary sink. The gate
+# drives the memory's 25 fF clock pin alone, and an x1 gate leaves a slew of
+# nearly 400 ps there at the slow corner, so it is made an ICGx8DC (about 40 ps).
+set db [ord::get_db]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  foreach driver [$net getITerms] {
+    set gate [$driver getInst]
+    if {[$driver isOutputSignal] && [regexp {^ICGx[0-9]+_ASAP7_75t_(.*)$} [[$gate getMaster] getName] -> vt]} {
+      $gate swapMaster [$db findMaster ICGx8DC_ASAP7_75t_$vt]
+    }
+  }
+  lappend memory_clocks $pin $net
+  $pin disconnect
+}
+
+# clock trees for clk and regclk
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_size 24 \
+  -max_skew 30
+
+foreach {pin net} $memory_clocks {
+  $pin connect $net
+}
+
+# constraints for propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# setup, then hold at the fast corner with a margin
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 25
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_checks -path_delay max -corner ss -group_path_count 1 -format end
+report_worst_slack -min
+report_tns
+report_checks -path_delay min -corner ff -digits 1
+
+global_connect
+write_db $::env(RESULTS_DIR)/7_cts.odb
