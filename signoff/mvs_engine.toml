@@ -1,0 +1,84 @@
+include = "signoff/mvs_engine.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build/mvs_engine"
+
+[files]
+synth = "$build/synth/mvs_engine.v"
+def = "$build/pnr/9_final.def"
+gds = "$build/pnr/9_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/models/fakeram_256x64.v"]
+
+# register port into the clk domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["*req_level"]
+reason = "request level of the four-phase register port, raised and lowered on regclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*hold_write", "*hold_addr", "*hold_wdata"]
+reason = "held on regclk from before the request level rises until it falls, and read on clk only after its synchronizer"
+
+# register file back to the regclk domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ack_level"]
+reason = "acknowledge level of the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*rdata_hold"]
+reason = "read data held on clk from before the acknowledge level rises until the request level falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*clk_reset_flag"]
+reason = "stretched reset state of the clk domain"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asserted asynchronously at the pins and released through a two-flop synchronizer in each domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched into chains after global placement"
+
+# Feed points are the bump sites of the processor, a 50 um staggered array for
+# each rail, each taken on the nearest M9 strap of its rail.
+[power]
+mode = "func"
+workload = "test=workload"
+sources.VDD = [
+  ["M9", 28.02, 25.0], ["M9", 71.22, 25.0], ["M9", 114.42, 25.0], ["M9", 179.22, 25.0],
+  ["M9", 28.02, 75.0], ["M9", 71.22, 75.0], ["M9", 114.42, 75.0], ["M9", 179.22, 75.0],
+  ["M9", 28.02, 125.0], ["M9", 71.22, 125.0], ["M9", 114.42, 125.0], ["M9", 179.22, 125.0],
+]
+sources.VSS = [
+  ["M9", 52.82, 50.0], ["M9", 96.02, 50.0], ["M9", 139.22, 50.0], ["M9", 204.02, 50.0],
+  ["M9", 52.82, 100.0], ["M9", 96.02, 100.0], ["M9", 139.22, 100.0], ["M9", 204.02, 100.0],
+]
