@@ -5,17 +5,19 @@ link_design -hier mvs_engine
 read_sdc $::env(SDC_FILE)
 
 # die and core
-# The core is sized once, from the first synthesized netlist, and then frozen.
+# The core is sized once, from the synthesized netlist at the chosen lane count,
+# and then frozen.
 # memories (LEF): 8 x 16.72 x 84.00 + 16.72 x 42.00 = 11,938 um2
-# cells: 12,501 um2 synthesized (85,824 cells, 16,451 flip-flops)
-# scan: 16,440 flip-flops x 0.073 um2 from DFFHQN to SDFH = 1,199 um2
-# core at 56%: (11,938 + 12,501 + 1,199) / 0.56 = 45,782 um2
-# 3:2 core on the site grid: 4860 sites x 0.054 = 262.44 um by 648 rows x 0.27 = 174.96 um,
-# 45,917 um2, so 55.8% before taps
-# die: core plus 1.62 um at the sides and 1.08 um at the bottom and top, 265.68 x 177.12 um (3:2)
+# cells: 10,544 um2 synthesized at two lanes (75,588 cells, 14,938 flip-flops)
+# scan: 14,928 flip-flops x 0.073 um2 from DFFHQN to SDFH = 1,090 um2
+# core at 56%: (11,938 + 10,544 + 1,090) / 0.56 = 42,093 um2
+# With rows of 0.27 um and a margin of 1.62 um at the sides and 1.08 um at the
+# bottom and top, a 3:2 die of n rows has a core of 0.10935 n^2 um2, so n = 620:
+# core 4650 sites x 0.054 = 251.10 um by 620 rows x 0.27 = 167.40 um, 42,034 um2
+# (56.1%), die 254.34 x 169.56 um
 initialize_floorplan -site asap7sc7p5t \
-  -die_area {0 0 265.68 177.12} \
-  -core_area {1.62 1.08 264.06 176.04}
+  -die_area {0 0 254.34 169.56} \
+  -core_area {1.62 1.08 252.72 168.48}
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]

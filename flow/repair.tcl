@@ -9,6 +9,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # bound, would otherwise stop the repair of all the others.
 set_opt_config -close_reachable 1
 
+# a buffer at every port, so that the pins see one known cell
+buffer_ports -inputs -outputs
+detailed_placement
+
 # electrical rules
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

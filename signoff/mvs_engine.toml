@@ -69,16 +69,10 @@ stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched into chains after global placement"
 
 # Feed points are the bump sites of the processor, a 50 um staggered array for
-# each rail, each taken on the nearest M9 strap of its rail.
+# each rail, each on the nearest M9 strap of its rail. Generated from the final
+# DEF by scripts/bump_sites.py.
 [power]
 mode = "func"
 workload = "test=workload"
-sources.VDD = [
-  ["M9", 28.02, 25.0], ["M9", 71.22, 25.0], ["M9", 114.42, 25.0], ["M9", 179.22, 25.0],
-  ["M9", 28.02, 75.0], ["M9", 71.22, 75.0], ["M9", 114.42, 75.0], ["M9", 179.22, 75.0],
-  ["M9", 28.02, 125.0], ["M9", 71.22, 125.0], ["M9", 114.42, 125.0], ["M9", 179.22, 125.0],
-]
-sources.VSS = [
-  ["M9", 52.82, 50.0], ["M9", 96.02, 50.0], ["M9", 139.22, 50.0], ["M9", 204.02, 50.0],
-  ["M9", 52.82, 100.0], ["M9", 96.02, 100.0], ["M9", 139.22, 100.0], ["M9", 204.02, 100.0],
-]
+sources.VDD = [["M9", 30.420, 25.000], ["M9", 73.620, 25.000], ["M9", 116.820, 25.000], ["M9", 181.620, 25.000], ["M9", 224.820, 25.000], ["M9", 30.420, 75.000], ["M9", 73.620, 75.000], ["M9", 116.820, 75.000], ["M9", 181.620, 75.000], ["M9", 224.820, 75.000], ["M9", 30.420, 125.000], ["M9", 73.620, 125.000], ["M9", 116.820, 125.000], ["M9", 181.620, 125.000], ["M9", 224.820, 125.000]]
+sources.VSS = [["M9", 48.820, 50.000], ["M9", 92.020, 50.000], ["M9", 156.820, 50.000], ["M9", 200.020, 50.000], ["M9", 243.220, 50.000], ["M9", 48.820, 100.000], ["M9", 92.020, 100.000], ["M9", 156.820, 100.000], ["M9", 200.020, 100.000], ["M9", 243.220, 100.000], ["M9", 48.820, 150.000], ["M9", 92.020, 150.000], ["M9", 156.820, 150.000], ["M9", 200.020, 150.000], ["M9", 243.220, 150.000]]
