@@ -40,7 +40,7 @@ module reg_port (
     .q   (flag_sync)
   );
 
-  assign take = reg_rst_n & (state == PORT_IDLE) & reg_req;
+  assign take = reg_rst_n & (state == PORT_IDLE) & reg_req & ~ack_sync;
 
   // held access, no reset
   always_ff @(posedge regclk) begin
@@ -54,19 +54,23 @@ module reg_port (
   // handshake
   always_ff @(posedge regclk) begin
     if (!reg_rst_n) begin
-      state <= PORT_WAIT;
+      // a request level seen low in reset counts, since the requester may raise it at once after
+      if (reg_req && state != PORT_IDLE)
+        state <= PORT_WAIT;
+      else
+        state <= PORT_IDLE;
       req_level <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
       case (state)
         PORT_WAIT: begin
-          if (!reg_req && !ack_sync)
+          if (!reg_req)
             state <= PORT_IDLE;
         end
 
         PORT_IDLE: begin
-          if (reg_req) begin
+          if (reg_req && !ack_sync) begin
             state <= PORT_REQUEST;
             req_level <= ~flag_sync;
           end
