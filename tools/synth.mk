@@ -48,8 +48,12 @@ define eqcheck_run
 	  status=$$?; grep Verdict eqcheck.out; exit $$status
 endef
 
-.PHONY: synth eqcheck-synth
+.PHONY: synth eqcheck-synth equivalence
 synth: $(SYNTH_NETLIST)
 
 eqcheck-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_run,synth,$(SYNTH_NETLIST))
+
+# the stitched netlist of the layout flow against the RTL
+equivalence: place
+	$(call eqcheck_run,place,$(PLACE_NETLIST))

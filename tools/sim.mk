@@ -1,0 +1,71 @@
+# simulation runs, by poppy
+SIM ?= poppy
+SIM_THREADS ?= 4
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
+CHECKS_DIR ?= build/checks
+
+# one run: SIM_FILES lists the sources, SIM_ARGS holds plusargs and more
+# Netlists run without their cells' specify blocks, since the cell models are
+# built from Liberty and carry no timing.
+SIM_TOP ?=
+SIM_FILES ?=
+SIM_ARGS ?=
+SIM_LOG ?= $(CHECKS_DIR)/sim.log
+SIM_SEED ?= 1
+
+.PHONY: sim-run scan-shift reset-x reset-x-rtl reset-x-netlist
+sim-run:
+	$(SIM_RUN) -nospecify --seed $(SIM_SEED) -f $(SIM_FILES) --top $(SIM_TOP) $(SIM_ARGS) > $(SIM_LOG) 2>&1
+
+# scan shift through every chain of a stitched netlist
+SCAN_NETLIST ?= $(or $(PLACE_NETLIST),build/mvs_engine/pnr/5_stitch.v)
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift
+
+# reset of every control output, on the RTL and on a netlist
+# RESET_X_RTL may name a copy of the RTL folder.
+SYNTH_DIR ?= build/mvs_engine/synth
+RESET_X_RTL ?= rtl
+RESET_X_NETLIST ?= $(SYNTH_DIR)/mvs_engine.v
+RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
+RESET_X_VERDICT = grep -h '^reset_x:\| ns: ' $(1) | head -11; grep -q '^RESET X PASS$$' $(1) && ! grep -q 'RESET X FAIL' $(1)
+
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	mkdir -p $(RESET_X_DIR)
+	{ echo $(RESET_X_RTL)/mvs_pkg.sv; ls $(RESET_X_RTL)/*.sv | grep -v '/mvs_pkg.sv$$'; \
+	  ls tb/models/*; echo tests/reset_x/reset_x_tb.sv; } > $(RESET_X_DIR)/rtl.f
+	$(MAKE) -s -f tools/sim.mk sim-run SIM_FILES=$(RESET_X_DIR)/rtl.f SIM_TOP=reset_x_tb \
+	  SIM_LOG=$(RESET_X_DIR)/rtl.log
+	@$(call RESET_X_VERDICT,$(RESET_X_DIR)/rtl.log)
+
+reset-x-netlist:
+	mkdir -p $(RESET_X_DIR)
+	python3 scripts/cell_models.py $(RESET_X_DIR)/cells > /dev/null
+	{ echo $(RESET_X_DIR)/cells/asap7_cells.v; ls tb/models/fakeram_*.v; echo $(RESET_X_NETLIST); \
+	  echo tests/reset_x/reset_x_tb.sv; } > $(RESET_X_DIR)/netlist.f
+	$(MAKE) -s -f tools/sim.mk sim-run SIM_FILES=$(RESET_X_DIR)/netlist.f SIM_TOP=reset_x_tb \
+	  SIM_LOG=$(RESET_X_DIR)/netlist.log
+	@$(call RESET_X_VERDICT,$(RESET_X_DIR)/netlist.log)
+
+# activity of the workload on a placed netlist, for the power estimate
+# Registers start at 0 rather than X, as in the sign-off gate runs, because
+# the bench rejects X that the cells' pessimism spreads from unreset registers.
+# The activity file escapes dots and dollars in cell names, which the layout
+# keeps bare, so they are unescaped for the power analysis.
+POWER_NETLIST ?= build/mvs_engine/pnr/9_final.v
+POWER_DIR ?= $(CHECKS_DIR)/power
+
+.PHONY: power-activity
+power-activity:
+	mkdir -p $(POWER_DIR)
+	python3 scripts/cell_models.py $(POWER_DIR)/cells > /dev/null
+	python3 tests/power/tie_scan_out.py $(POWER_NETLIST) $(POWER_DIR)/netlist.v
+	{ echo rtl/mvs_pkg.sv; echo $(POWER_DIR)/cells/asap7_cells.v; ls tb/models/fakeram_*.v; \
+	  echo $(POWER_DIR)/netlist.v; echo tb/mvs_engine_tb.sv; } > $(POWER_DIR)/files.f
+	$(MAKE) -s -f tools/sim.mk sim-run SIM_FILES=$(POWER_DIR)/files.f SIM_TOP=mvs_engine_tb \
+	  SIM_ARGS="--x-initial 0 +test=workload --activity $(POWER_DIR)/activity.saif --activity-scope mvs_engine_tb.dut" \
+	  SIM_LOG=$(POWER_DIR)/workload.log
+	sed -E '/^\(INSTANCE /{s/\\\./\./g;s/\\\$$/$$/g}' $(POWER_DIR)/activity.saif > $(POWER_DIR)/workload.saif
+	@grep -h 'FIGURE\|BENCH' $(POWER_DIR)/workload.log; grep -q '^BENCH PASS' $(POWER_DIR)/workload.log
