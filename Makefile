@@ -15,12 +15,9 @@ PNR_DIR ?= build/mvs_engine/pnr
 PLACE_DEF ?= $(PNR_DIR)/5_stitch.def
 PLACE_NETLIST ?= $(PNR_DIR)/5_stitch.v
 
-.PHONY: all eqcheck check-floorplan signoff signoff-early ci
+.PHONY: all check-floorplan signoff signoff-early ci
 
 all: synth place
-
-eqcheck: place
-	$(call eqcheck_run,place,$(PLACE_NETLIST))
 
 check-floorplan: place
 	CHECK_DEF=$(PLACE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
@@ -36,6 +33,6 @@ signoff: synth layout
 ci:
 	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
