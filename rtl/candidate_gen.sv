@@ -241,16 +241,24 @@ module candidate_gen
       buf_index[fill_ptr] <= next_index;
       buf_halo[fill_ptr] <= ((next_hx ^ 5'd2) == 5'd0) || ((next_hx ^ 5'd2) == 5'd31);
     end
-    if (capture_valid) begin
-      buf_plane[fill_ptr][capture_op] <= capture_plane;
-      if (capture_op == 3'd0)
-        buf_partner[fill_ptr] <= capture_other;
+    if (capture_valid && capture_op == 3'd0)
+      buf_partner[fill_ptr] <= capture_other;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      if (capture_valid && capture_op == 3'(c))
+        buf_plane[fill_ptr][c] <= capture_plane;
+      if (job_active && reads_done && perturb_step != 2'd0 && {1'b1, perturb_step} == 3'(c))
+        buf_plane[fill_ptr][c] <= {new_a, new_b, new_c};
     end
-    if (job_active && reads_done && perturb_step != 2'd0)
-      buf_plane[fill_ptr][4 + perturb_step] <= {new_a, new_b, new_c};
   end
 
   // candidate emit
+  // index 7 reads the last candidate
+  logic [51:0] emit_plane [8];
+
+  for (genvar c = 0; c < 8; c++) begin : g_emit_plane
+    assign emit_plane[c] = buf_plane[emit_ptr][(c < CANDIDATES) ? c : CANDIDATES - 1];
+  end
+
   assign take = cand_valid & cand_ready;
 
   always_ff @(posedge clk) begin
@@ -275,7 +283,7 @@ module candidate_gen
 
   assign cand_valid = full[emit_ptr];
   assign cand_index = emit_index;
-  assign cand_plane = buf_plane[emit_ptr][emit_index];
+  assign cand_plane = emit_plane[emit_index];
   assign cand_pass_index = buf_index[emit_ptr];
   assign cand_hx = buf_hx[emit_ptr];
   assign cand_hy = buf_hy[emit_ptr];

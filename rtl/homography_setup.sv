@@ -37,6 +37,9 @@ module homography_setup
   logic         slot_last [3];
   logic [1:0]   write_slot;
   logic [1:0]   read_slot;
+  logic         write_busy;
+  logic         read_busy;
+  logic         read_done;
 
   // builder
   logic        build_busy;
@@ -45,7 +48,9 @@ module homography_setup
   logic [51:0] build_plane;
   logic        take;
 
-  assign hs_ready = !slot_busy[write_slot] && (!build_busy || build_count == 4'd13);
+  // pointer value 3 reads slot 2
+  assign write_busy = write_slot[1] ? slot_busy[2] : slot_busy[write_slot[0]];
+  assign hs_ready = !write_busy && (!build_busy || build_count == 4'd13);
   assign take = cand_take && hs_ready;
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
@@ -180,9 +185,21 @@ module homography_setup
       build_count <= 4'd0;
       build_slot <= 2'd0;
     end else begin
+      for (int s = 0; s < 3; s++) begin
+        if (take && write_slot == 2'(s)) begin
+          slot_busy[s] <= 1'b1;
+          slot_done[s] <= 1'b0;
+        end
+        if (m2_valid[0] && m2_last && m2_slot == 2'(s)) begin
+          slot_done[s] <= 1'b1;
+        end
+        if (head_pop && head_valid && read_slot == 2'(s)) begin
+          slot_busy[s] <= 1'b0;
+          slot_done[s] <= 1'b0;
+        end
+      end
+
       if (take) begin
-        slot_busy[write_slot] <= 1'b1;
-        slot_done[write_slot] <= 1'b0;
         write_slot <= next_slot(write_slot);
         build_slot <= write_slot;
         build_busy <= 1'b1;
@@ -191,12 +208,7 @@ module homography_setup
         build_count <= build_count + 4'd1;
         if (build_count == 4'd13) build_busy <= 1'b0;
       end
-      if (m2_valid[0] && m2_last) begin
-        slot_done[m2_slot] <= 1'b1;
-      end
       if (head_pop && head_valid) begin
-        slot_busy[read_slot] <= 1'b0;
-        slot_done[read_slot] <= 1'b0;
         read_slot <= next_slot(read_slot);
       end
     end
@@ -205,21 +217,27 @@ module homography_setup
   always_ff @(posedge clk) begin
     if (take) begin
       build_plane <= cand_plane;
-      slot_pass_index[write_slot] <= cand_pass_index;
-      slot_hx[write_slot] <= cand_hx;
-      slot_hy[write_slot] <= cand_hy;
-      slot_index[write_slot] <= cand_index;
-      slot_last[write_slot] <= cand_last;
+    end
+    for (int s = 0; s < 3; s++) begin
+      if (take && write_slot == 2'(s)) begin
+        slot_pass_index[s] <= cand_pass_index;
+        slot_hx[s] <= cand_hx;
+        slot_hy[s] <= cand_hy;
+        slot_index[s] <= cand_index;
+        slot_last[s] <= cand_last;
+      end
     end
   end
 
   // head of the queue
-  assign head_valid = slot_busy[read_slot] && slot_done[read_slot];
-  assign head_pass_index = slot_pass_index[read_slot];
-  assign head_hx = slot_hx[read_slot];
-  assign head_hy = slot_hy[read_slot];
-  assign head_index = slot_index[read_slot];
-  assign head_last = slot_last[read_slot];
+  assign read_busy = read_slot[1] ? slot_busy[2] : slot_busy[read_slot[0]];
+  assign read_done = read_slot[1] ? slot_done[2] : slot_done[read_slot[0]];
+  assign head_valid = read_busy && read_done;
+  assign head_pass_index = read_slot[1] ? slot_pass_index[2] : slot_pass_index[read_slot[0]];
+  assign head_hx = read_slot[1] ? slot_hx[2] : slot_hx[read_slot[0]];
+  assign head_hy = read_slot[1] ? slot_hy[2] : slot_hy[read_slot[0]];
+  assign head_index = read_slot[1] ? slot_index[2] : slot_index[read_slot[0]];
+  assign head_last = read_slot[1] ? slot_last[2] : slot_last[read_slot[0]];
   always_comb begin
     head_h = '0;
     for (int s = 0; s < 3; s++) begin

@@ -209,10 +209,21 @@ module reg_file
   assign status = {8'd0, halves_done, 7'd0, tuser_mismatch, late_tlast, early_tlast,
                    write_ignored, start_ignored, phase, done, busy};
 
+  // indices past the last view word read zero
+  logic [23:0] view_read [64];
+
+  for (genvar word = 0; word < 64; word++) begin : g_view_read
+    if (word < VIEW_WORDS) begin : g_word
+      assign view_read[word] = view_word[word];
+    end else begin : g_zero
+      assign view_read[word] = 24'd0;
+    end
+  end
+
   always_comb begin
     read_value = 32'd0;
     if (view_hit) begin
-      read_value = {{8{view_word[view_index][23]}}, view_word[view_index]};
+      read_value = {{8{view_read[view_index][23]}}, view_read[view_index]};
     end else begin
       case (access_addr)
         REG_STATUS: read_value = status;

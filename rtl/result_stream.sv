@@ -100,9 +100,11 @@ module result_stream (
   assign unload_done = pop & res_tlast;
 
   always_ff @(posedge clk) begin
-    if (inflight) begin
-      fifo_data[write_ptr] <= read_word;
-      fifo_last[write_ptr] <= inflight_last;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (inflight && write_ptr == 2'(e)) begin
+        fifo_data[e] <= read_word;
+        fifo_last[e] <= inflight_last;
+      end
     end
   end
 
@@ -118,13 +120,14 @@ module result_stream (
       read_next = read_ptr;
   end
 
+  // pointer value 3 reads the last entry
   always_ff @(posedge clk) begin
     if (inflight && write_ptr == read_next) begin
       head_data <= read_word;
       head_last <= inflight_last;
     end else begin
-      head_data <= fifo_data[read_next];
-      head_last <= fifo_last[read_next];
+      head_data <= read_next[1] ? fifo_data[DEPTH - 1] : fifo_data[read_next[0]];
+      head_last <= read_next[1] ? fifo_last[DEPTH - 1] : fifo_last[read_next[0]];
     end
   end
 

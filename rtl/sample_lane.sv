@@ -68,13 +68,16 @@ module sample_lane
   // projection products
   logic [215:0] h_select;
   logic [39:0]  ref_row;
+  logic [63:0]  ref_bytes;
   logic [7:0]   ref_value;
   logic signed [29:0] x_product [3];
   logic signed [29:0] y_product [3];
 
   assign h_select = issue_group ? group_h1 : group_h0;
   assign ref_row = issue_group ? group_ref1 : group_ref0;
-  assign ref_value = ref_row[issue_column*8 +: 8];
+  // columns past the row read zero
+  assign ref_bytes = {24'd0, ref_row};
+  assign ref_value = ref_bytes[issue_column*8 +: 8];
 
   for (genvar r = 0; r < 3; r++) begin : g_row
     logic signed [29:0] h_x;

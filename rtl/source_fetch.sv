@@ -122,15 +122,28 @@ module source_fetch
 
   assign c_final = (c_single == '1);
 
+  // view 3 reads the memories of view 2
+  logic [7:0] held_valid_read;
+  logic [7:0] held_addr_read [8];
+
+  for (genvar m = 0; m < 8; m++) begin : g_held_read
+    assign held_valid_read[m] = held_valid[(m < 6) ? m : m - 2];
+    assign held_addr_read[m] = held_addr[(m < 6) ? m : m - 2];
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_held_match
     logic [2:0] even_memory;
     logic [2:0] odd_memory;
     assign even_memory = {c_view[l], 1'b0};
     assign odd_memory = {c_view[l], 1'b1};
-    assign c_held[l][0] = held_valid[even_memory] && held_addr[even_memory] == c_word_even[l][0];
-    assign c_held[l][1] = held_valid[even_memory] && held_addr[even_memory] == c_word_even[l][1];
-    assign c_held[l][2] = held_valid[odd_memory] && held_addr[odd_memory] == c_word_odd[l][0];
-    assign c_held[l][3] = held_valid[odd_memory] && held_addr[odd_memory] == c_word_odd[l][1];
+    assign c_held[l][0] = held_valid_read[even_memory]
+                       && held_addr_read[even_memory] == c_word_even[l][0];
+    assign c_held[l][1] = held_valid_read[even_memory]
+                       && held_addr_read[even_memory] == c_word_even[l][1];
+    assign c_held[l][2] = held_valid_read[odd_memory]
+                       && held_addr_read[odd_memory] == c_word_odd[l][0];
+    assign c_held[l][3] = held_valid_read[odd_memory]
+                       && held_addr_read[odd_memory] == c_word_odd[l][1];
   end
 
   // fetch stage and skid
@@ -407,6 +420,19 @@ module source_fetch
     end
   end
 
+  // view 3 reads the memories of view 2
+  logic [7:0]   arrive_read;
+  logic [7:0]   arrive_addr_read [8];
+  logic [127:0] read_data_read [8];
+  logic [127:0] held_data_read [8];
+
+  for (genvar m = 0; m < 8; m++) begin : g_data_read
+    assign arrive_read[m] = arrive[(m < 6) ? m : m - 2];
+    assign arrive_addr_read[m] = arrive_addr[(m < 6) ? m : m - 2];
+    assign read_data_read[m] = read_data[(m < 6) ? m : m - 2];
+    assign held_data_read[m] = held_data[(m < 6) ? m : m - 2];
+  end
+
   // footprint select
   logic [7:0] pixel [LANES][4];
   logic [3:0] captured [LANES];
@@ -426,10 +452,10 @@ module source_fetch
     assign odd_memory = {ctx_view[2][l], 1'b1};
     assign offset = ctx_ui[2][l][3:0];
     assign pair = (offset == 4'd15);
-    assign read_word[0] = read_data[even_memory];
-    assign read_word[1] = read_data[odd_memory];
-    assign held_word[0] = held_data[even_memory];
-    assign held_word[1] = held_data[odd_memory];
+    assign read_word[0] = read_data_read[even_memory];
+    assign read_word[1] = read_data_read[odd_memory];
+    assign held_word[0] = held_data_read[even_memory];
+    assign held_word[1] = held_data_read[odd_memory];
     assign word[0][0] = {5'((6'(ctx_vi[2][l]) + 6'd1) >> 1), ctx_ui[2][l][6:4]};
     assign word[0][1] = {5'((6'(ctx_vi[2][l]) + 6'd1) >> 1), 3'(ctx_ui[2][l][6:4] + 3'd1)};
     assign word[1][0] = {ctx_vi[2][l][5:1], ctx_ui[2][l][6:4]};
@@ -443,10 +469,10 @@ module source_fetch
       assign take_first[r*2] = capture_first && ctx_in_tile[2][l] && ctx_held[2][l][r*2];
       assign take_first[r*2 + 1] = capture_first && ctx_in_tile[2][l] && pair
                                 && ctx_held[2][l][r*2 + 1];
-      assign take_arrive[r*2] = ctx_in_tile[2][l] && arrive[memory]
-                             && arrive_addr[memory] == word[r][0];
-      assign take_arrive[r*2 + 1] = ctx_in_tile[2][l] && pair && arrive[memory]
-                                 && arrive_addr[memory] == word[r][1];
+      assign take_arrive[r*2] = ctx_in_tile[2][l] && arrive_read[memory]
+                             && arrive_addr_read[memory] == word[r][0];
+      assign take_arrive[r*2 + 1] = ctx_in_tile[2][l] && pair && arrive_read[memory]
+                                 && arrive_addr_read[memory] == word[r][1];
       assign source = take_first[r*2] ? held_word[r] : read_word[r];
       assign bytes = 16'(source >> {offset, 3'b000});
 
