@@ -722,6 +722,10 @@ module mvs_engine_tb;
       $display("PERF_CYCLES %0d, predicted %0d (%0.2f%%)", perf, case_info[0], 100.0 * (measured - predicted) / predicted);
       if (measured > predicted * 1.02 || measured < predicted * 0.98)
         fail($sformatf("PERF_CYCLES %0d differs from the predicted %0d by more than 2%%", perf, case_info[0]));
+
+      // the fetch rule fixes every stay at the fetch stage, so the count agrees to the cycle
+      if (longint'(perf) > longint'(case_info[0]) + 4 || longint'(perf) + 4 < longint'(case_info[0]))
+        fail($sformatf("PERF_CYCLES %0d differs from the fetch rule's %0d by more than 4 cycles", perf, case_info[0]));
     end else if (figures) begin
       fail("the case gives no PERF_CYCLES prediction");
     end
