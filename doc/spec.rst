@@ -601,5 +601,55 @@ depth drawn uniformly from 0.8 to 1.2. The registers are ``ITER_HALVES`` 1,
 Derived sizes and margins
 -------------------------
 
-Section left for the floorplan, clock and power figures of the first placed
-design.
+Lanes
+~~~~~
+
+``LANES`` is 2. Synthesis of the complete engine gave 90,661 cells at three lanes
+and 75,588 at two, and a trial layout at three lanes reached 105,067 cells after
+the clock tree and hold repair. Both lane counts lie above the planned 50,000
+placed cells, and two lanes come nearest. The nominal figure is then 273 cycles a
+pixel, and the limit on the workload 327.6.
+
+Outline
+~~~~~~~
+
+The core is sized at 56% utilization from the synthesized area at two lanes and
+frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - nine memories: 8 x 16.72 x 84.00 + 16.72 x 42.00
+     - 11,938
+   * - standard cells, synthesized (75,588 cells, 14,938 flip-flops)
+     - 10,544
+   * - scan: 14,928 flip-flops at 0.073 um2 more each
+     - 1,090
+   * - total / 0.56
+     - 42,093
+
+With 0.27 um rows, 1.62 um margins at the sides and 1.08 um at the bottom and top,
+a 3:2 die of n rows has a core of 0.10935 n^2 um2, so n = 620. The core is 251.10 by
+167.40 um (42,034 um2, 56.1%) and the die 254.34 by 169.56 um.
+
+Memory row
+~~~~~~~~~~
+
+The memories are 84 um tall (42 um for ``u_ref``), so the 167.4 um core holds one
+row of them along the south edge, with about 80 um of logic above. Their pins lie on
+one long side, on M4, with the read data in the lowest 37 um. The two memories of a
+pair face each other across a 12 um channel (MY on the left, R0 on the right), which
+holds the pair's address, data and hold-repair cells; ``u_ref`` faces east into an
+8 um channel. The 150.5 um of memories and 56 um of channels leave three gaps of
+14.9 um between the backs of the pairs, of which 2 um on each back is kept free of
+cells.
+
+Pipe and margins
+~~~~~~~~~~~~~~~~
+
+The sample pipe uses 20 of its 22 cycles. Hold on the memory inputs needs about
+50 ps at every corner, about five delay buffers an input on the 1,180 memory
+inputs, and the shift paths need more; the trial layout at two lanes inserted
+about 8,500 hold buffers in all.
