@@ -613,8 +613,9 @@ pixel, and the limit on the workload 327.6.
 Outline
 ~~~~~~~
 
-The core is sized at 56% utilization from the synthesized area at two lanes and
-frozen with the RTL.
+The outline is frozen with the RTL. The core is sized at 56% utilization from the
+placed area of the frozen RTL, with scan flip-flops and before the clock tree
+(layout run layout-3).
 
 .. list-table::
    :header-rows: 1
@@ -623,27 +624,27 @@ frozen with the RTL.
      - Area (um2)
    * - nine memories: 8 x 16.72 x 84.00 + 16.72 x 42.00
      - 11,938
-   * - standard cells, synthesized (75,588 cells, 14,938 flip-flops)
-     - 10,544
-   * - scan: 14,928 flip-flops at 0.073 um2 more each
-     - 1,090
+   * - standard cells, placed with scan (74,980 synthesized cells)
+     - 12,442
    * - total / 0.56
-     - 42,093
+     - 43,536
 
 With 0.27 um rows, 1.62 um margins at the sides and 1.08 um at the bottom and top,
-a 3:2 die of n rows has a core of 0.10935 n^2 um2, so n = 620. The core is 251.10 by
-167.40 um (42,034 um2, 56.1%) and the die 254.34 by 169.56 um.
+a 3:2 die of n rows has a core of 0.10935 n^2 um2. The least n that gives 43,536
+um2 and a whole number of 0.054 um sites across is 632. The core is 255.96 by
+170.64 um (43,677 um2, 55.8% placed) and the die 259.20 by 172.80 um. The trial
+outline before the freeze, 254.34 by 169.56 um, came from the synthesized area.
 
 Memory row
 ~~~~~~~~~~
 
-The memories are 84 um tall (42 um for ``u_ref``), so the 167.4 um core holds one
-row of them along the south edge, with about 80 um of logic above. Their pins lie on
+The memories are 84 um tall (42 um for ``u_ref``), so the 170.6 um core holds one
+row of them along the south edge, with about 86 um of logic above. Their pins lie on
 one long side, on M4, with the read data in the lowest 37 um. The two memories of a
 pair face each other across a 12 um channel (MY on the left, R0 on the right), which
 holds the pair's address, data and hold-repair cells; ``u_ref`` faces east into an
 8 um channel. The 150.5 um of memories and 56 um of channels leave three gaps of
-14.9 um between the backs of the pairs, of which 2 um on each back is kept free of
+16.5 um between the backs of the pairs, of which 2 um on each back is kept free of
 cells.
 
 Pipe and margins

@@ -5,19 +5,17 @@ link_design -hier mvs_engine
 read_sdc $::env(SDC_FILE)
 
 # die and core
-# The core is sized once, from the synthesized netlist at the chosen lane count,
-# and then frozen.
-# memories (LEF): 8 x 16.72 x 84.00 + 16.72 x 42.00 = 11,938 um2
-# cells: 10,544 um2 synthesized at two lanes (75,588 cells, 14,938 flip-flops)
-# scan: 14,928 flip-flops x 0.073 um2 from DFFHQN to SDFH = 1,090 um2
-# core at 56%: (11,938 + 10,544 + 1,090) / 0.56 = 42,093 um2
+# The outline is frozen with the RTL, at 56% of the placed area with scan.
+# placed (scan flip-flops, before the clock tree): 24,380 um2, memories included
+# core at 56%: 24,380 / 0.56 = 43,536 um2
 # With rows of 0.27 um and a margin of 1.62 um at the sides and 1.08 um at the
-# bottom and top, a 3:2 die of n rows has a core of 0.10935 n^2 um2, so n = 620:
-# core 4650 sites x 0.054 = 251.10 um by 620 rows x 0.27 = 167.40 um, 42,034 um2
-# (56.1%), die 254.34 x 169.56 um
+# bottom and top, a 3:2 die of n rows has a core of 0.10935 n^2 um2, so n = 632,
+# the least n with a whole number of sites:
+# core 4740 sites x 0.054 = 255.96 um by 632 rows x 0.27 = 170.64 um, 43,677 um2
+# (55.8%), die 259.20 x 172.80 um
 initialize_floorplan -site asap7sc7p5t \
-  -die_area {0 0 254.34 169.56} \
-  -core_area {1.62 1.08 252.72 168.48}
+  -die_area {0 0 259.20 172.80} \
+  -core_area {1.62 1.08 257.58 171.72}
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
