@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is a run that decided something. Setup and hold are the worst slacks at
+the SS and FF corners; "flow" figures are the layout tool's own, after its last
+repair, and "sign-off" figures come from ``signoff run`` on the extracted layout.
+Area is the standard-cell area without the memories (11,938 um2) unless stated.
+The records below the table give the reports, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lanes
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - synth-1
+     - 3
+     - synthesis
+     - -295 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 85,824
+     - 12,258
+   * - trial-3
+     - 3
+     - GDS
+     - +22 (flow, routed)
+     - 0
+     - -27 (extracted)
+     - 33 tracks over the adjusted capacity, none over the raw one
+     - 0
+     - 105,067 after hold repair
+     - 15,663 (60%)
+   * - synth-2
+     - 3
+     - synthesis
+     - +1 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 90,661
+     - 12,656
+   * - synth-3
+     - 2
+     - synthesis
+     - +1 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 75,588
+     - 10,544
+   * - layout-1
+     - 2
+     - GDS, sign-off timing
+     - +60.7 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     - 
+     - 0
+     - 
+     - 53% placed
+   * - layout-2
+     - 2
+     - GDS, whole sign-off
+     - +15.5 (flow)
+     - 0
+     - +16.8 (flow)
+     - 25 tracks over the adjusted capacity, none over the raw one
+     - 0
+     - 
+     - 60% routed
+   * - layout-3
+     - 2
+     - GDS, whole sign-off
+     - +29.5 (sign-off)
+     - 0
+     - +13.6 (sign-off)
+     - 31 edges over the adjusted capacity by one or two tracks
+     - 0
+     - 74,971 synthesized, 88,838 placed
+     - 13,037 (sign-off)
+
+Records
+-------
+
+* ``synth-1.rst``: the first synthesis and the paths that set the RTL changes
+* ``trial-3.rst``: the trial layout at three lanes and the lane count
+* ``layout-1.rst``: the first layout at two lanes and its sign-off timing
+* ``layout-2.rst``: the resized outline and the first whole sign-off run
+* ``layout-3.rst``: the frozen RTL on the final outline, the denser top straps
+  and the whole sign-off run (``signoff.csv`` holds its figures)
