@@ -15,20 +15,19 @@ Views
    * - View
      - Made by
    * - GDS
-     - ``make gds``
-   * - LEF abstract
-     - ``make views``
-   * - Liberty at SS, TT and FF
-     - ``make views``, one session a corner
-   * - netlist
-     - ``make views`` (the final netlist with scan)
-   * - SPEF
-     - ``make views``, from the routed layout
+     - ``make layout`` (``9_final.gds``)
+   * - netlist with scan
+     - ``make layout`` (``9_final.v``)
+   * - DEF
+     - ``make layout`` (``9_final.def``)
    * - SDC by mode
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - LEF abstract, Liberty at SS, TT and FF, SPEF
+     - not built yet
 
-The timing views are written from constraints without the port driving cells,
-because the abstract would otherwise count the driver into every arc.
+The timing views are to be written one corner a session, from constraints
+without the port driving cells, because the abstract would otherwise count the
+driver into every arc.
 
 Clocks and resets
 -----------------
