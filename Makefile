@@ -31,7 +31,7 @@ signoff: synth layout
 	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG)
 
 ci:
-	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
