@@ -59,6 +59,10 @@ def next_stage(instances, loads, net, chain):
         if current in seen:
             continue
         seen.add(current)
+        # a port buffer of the layout drives the scan output directly
+        if current == f"scan_out[{chain}]":
+            found.append(("port", current, inversions))
+            continue
         for name, pin in loads.get(current, []):
             if name == "assign":
                 if pin == f"scan_out[{chain}]":
