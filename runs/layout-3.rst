@@ -56,6 +56,10 @@ check, ``rtl``; every other check passed or had nothing to judge:
      - 538
      - 509
 
+Per memory, sign-off's power report on the workload gives 0.50 to 0.58 mW for
+each source memory, 0.16 to 0.19 mW for the hypothesis memories and 0.24 mW for
+the reference memory, against budgets of 3 mW and 2 mW.
+
 The denser top straps took the drop under its limit on both rails; the worst point
 is now beside a clock buffer in the middle of the logic, 1.3% of the supply.
 
@@ -67,6 +71,13 @@ register with the other element. The equivalence proof of the placed netlist
 against the RTL (``make equivalence``) ended EQUIVALENT, and ``equiv`` proved the
 final netlist equal to the synthesized one. The item stands in the pending list
 with the reason 'tool:'.
+
+The project's own checks ran on the routed netlist of this layout. The scan shift
+simulation (``make scan-shift``) passed on all eight chains, seven clk chains of
+2,120 or 2,121 flip-flops and one regclk chain of 85, once the chain tracer
+followed the port buffers that routing had added in front of ``scan_out``. The
+four-state reset simulation (``make reset-x``) found no unknown control output in
+489 samples, on the RTL and on the netlist.
 
 Three mutants survived and are open: the accumulator's last-hit flags
 (``ncc_accum.sv`` line 174, inverted and stuck at 1), which change only a tag that
