@@ -83,3 +83,7 @@ max = 273
 [[goal]]
 figure = "macro_power_mw"
 max = 26
+
+[[goal]]
+figure = "die_area_um2"
+max = 44790
