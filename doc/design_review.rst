@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had only the
-requirements and the plan, each working concrete cases through it. A second
-review of the plan against the requirements added the cases S1 to S5. Every
-finding below held for the plan; the specification and the design carry the fix,
-and the last column names the test or run that covers it.
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it and recomputing its budgets. A second pass over
+the plan against the requirements added the cases S1 to S5. Every finding below
+held for the plan. The specification and the design carry the fix, and the last
+column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
