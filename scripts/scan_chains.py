@@ -104,23 +104,24 @@ def root(instances, drivers, net):
     return "loop", inversions
 
 
-def main():
-    instances, loads, drivers = parse(sys.argv[1])
+def trace(instances, loads, drivers):
+    # flip-flops of each chain from scan_in to scan_out, with the errors met
+    chains = []
     errors = []
-    plusargs = []
-    print(f"{'chain':>5} {'flops':>6} {'inverting':>9} {'clock':>8} {'enable':>8}  first / last flip-flop")
     for chain in range(CHAINS):
         net = f"scan_in[{chain}]"
         flops = []
         inversions = 0
         clocks = set()
         enables = set()
+        broken = False
         while True:
             found = next_stage(instances, loads, net, chain)
             if len(found) != 1:
                 where = flops[-1] if flops else net
                 names = ", ".join(entry[1] for entry in found[:4]) or "nothing"
                 errors.append(f"chain {chain}: after {len(flops)} flip-flops ({where}) the path reaches {names}")
+                broken = True
                 break
             kind, name, passed = found[0]
             inversions += passed
@@ -128,6 +129,7 @@ def main():
                 break
             if name in flops:
                 errors.append(f"chain {chain}: loops at {name}")
+                broken = True
                 break
             flops.append(name)
             pins = instances[name][1]
@@ -137,13 +139,25 @@ def main():
             enable, enable_inversions = root(instances, drivers, pins["SE"])
             enables.add(enable if enable_inversions % 2 == 0 else f"~{enable}")
             net = pins["QN"]
-        if errors and errors[-1].startswith(f"chain {chain}:"):
+        chains.append(None if broken else (flops, inversions % 2, clocks, enables))
+    return chains, errors
+
+
+def main():
+    instances, loads, drivers = parse(sys.argv[1])
+    chains, errors = trace(instances, loads, drivers)
+    plusargs = []
+    print(f"{'chain':>5} {'flops':>6} {'inverting':>9} {'clock':>8} {'enable':>8}  first / last flip-flop")
+    for chain, traced in enumerate(chains):
+        if traced is None:
             continue
-        invert = inversions % 2
+        flops, invert, clocks, enables = traced
         print(f"{chain:>5} {len(flops):>6} {('yes' if invert else 'no'):>9} {'/'.join(sorted(clocks)):>8} "
               f"{'/'.join(sorted(enables)):>8}  {flops[0] if flops else '-'} / {flops[-1] if flops else '-'}")
         if enables != {"scan_en"}:
             errors.append(f"chain {chain}: scan enables come from {sorted(enables)}")
+        if clocks != {CLOCKS[chain]}:
+            errors.append(f"chain {chain}: clocks {sorted(clocks)}, expected {CLOCKS[chain]}")
         plusargs.append(f"+chain_length{chain}={len(flops)} +chain_invert{chain}={invert}")
     scan_flops = sum(1 for cell, _ in instances.values() if cell.startswith("SDF"))
     print(f"scan flip-flops in the netlist: {scan_flops}")
@@ -158,4 +172,5 @@ def main():
             handle.write("\n".join(plusargs) + "\n")
 
 
-main()
+if __name__ == "__main__":
+    main()

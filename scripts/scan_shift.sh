@@ -1,22 +1,35 @@
 #!/usr/bin/env bash
-set -euo pipefail
+set -uo pipefail
 
-if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-  echo "usage: $0 NETLIST [BUILD_DIR]" >&2
+if [ $# -ne 3 ]; then
+  echo "usage: $0 NETLIST BUILD_DIR CELL_MODELS" >&2
   exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=$(realpath "$1")
-out=$(realpath -m "${2:-$root/build/checks/scan_shift}")
+netlist=$(realpath -m "$1")
+out=$(realpath -m "$2")
+cells=$(realpath -m "$3")
+
+fail() {
+  echo "$1"
+  echo "scan-shift: FAIL on $netlist"
+  exit 1
+}
+
+for file in "$netlist" "$cells"; do
+  [ -s "$file" ] || fail "missing $file"
+done
 mkdir -p "$out"
 cd "$root"
 
-# cell models from Liberty, chains traced in the netlist
-python3 scripts/cell_models.py "$out/cells" > /dev/null
-python3 scripts/scan_chains.py "$netlist" "$out/chains.args" | tee "$out/chains.txt"
+# chains traced in the netlist
+python3 scripts/scan_chains.py "$netlist" "$out/chains.args" > "$out/chains.txt" 2>&1
+status=$?
+cat "$out/chains.txt"
+[ $status -eq 0 ] || fail "chain tracing failed (exit $status)"
 
 cat > "$out/files.f" <<FILES
-$out/cells/asap7_cells.v
+$cells
 $root/tb/models/fakeram_256x128.v
 $root/tb/models/fakeram_256x64.v
 $netlist
@@ -27,9 +40,8 @@ FILES
 status=0
 make -s -f tools/sim.mk sim-run SIM_FILES="$out/files.f" SIM_TOP=scan_shift_tb \
   SIM_ARGS="$(tr '\n' ' ' < "$out/chains.args")" SIM_LOG="$out/shift.log" || status=$?
-grep '^scan chain\|passed,' "$out/shift.log" || true
+grep '^scan chain\|passed,' "$out/shift.log"
 if [ $status -ne 0 ] || grep -q 'SCAN FAIL' "$out/shift.log" || ! grep -q '^SCAN PASS$' "$out/shift.log"; then
-  echo "scan shift FAILED on $netlist (log: $out/shift.log)"
-  exit 1
+  fail "simulation failed (exit $status, log $out/shift.log)"
 fi
-echo "scan shift passed on $netlist"
+echo "scan-shift: PASS on $netlist"
