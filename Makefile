@@ -3,6 +3,7 @@
 include $(sort $(wildcard tools/*.mk))
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
@@ -27,8 +28,47 @@ check-floorplan: place
 signoff-early: place
 	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/early
 
+# own checks on the final layout and the sign-off run
+FINAL_DEF ?= $(PNR_DIR)/9_final.def
+FINAL_NETLIST ?= $(PNR_DIR)/9_final.v
+SIGNOFF_RUN ?= $(SIGNOFF_DIR)/mvs_engine
+OWN_CHECKS := scan-shift reset-x check-floorplan-final memory-power
+
+.PHONY: check-floorplan-final memory-power own-checks clock-table pictures
+
+check-floorplan-final:
+	CHECK_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+memory-power:
+	tclsh scripts/memory_power.tcl $(SIGNOFF_RUN) $(FINAL_DEF)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) RESET_X_NETLIST=$(FINAL_NETLIST) \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL ($${failed# })"; exit 1; fi; \
+	echo "own checks: PASS"
+
+clock-table:
+	$(PYTHON) scripts/clock_latency.py $(SIGNOFF_RUN)
+
+# the sign-off run, then the own checks, which run even when sign-off fails
 signoff: synth layout
-	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG)
+	status=0; \
+	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# placement picture by unit, and the routed layout
+PICTURE_DIR ?= build/mvs_engine/pictures
+pictures: $(FINAL_DEF)
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON) scripts/unit_cells.py $(FINAL_NETLIST) --instances $(PICTURE_DIR)/units.txt --csv $(PICTURE_DIR)/units.csv
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/placement_picture.py $(FINAL_DEF) $(PICTURE_DIR)/units.txt $(PICTURE_DIR)/placement.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(PICTURE_DIR)/routing.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PICTURE_RESOLUTION=0.5 $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
 
 ci:
 	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
