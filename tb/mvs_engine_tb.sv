@@ -1154,6 +1154,13 @@ module mvs_engine_tb;
     run_case("quick", 1'b0);
   endtask
 
+  // held words and read data left by the run before must not reach the next one
+  task automatic test_steep();
+    run_case("steep", 1'b0);
+    run_case("shrink", 1'b0);
+    run_case("shrink2", 1'b0);
+  endtask
+
   task automatic test_tlast();
     run_case("quick", 1'b0);
     run_case("tlast", 1'b0);
@@ -1249,7 +1256,7 @@ module mvs_engine_tb;
       "workload": run_case("workload", 1'b1);
       "workload2": run_case("workload2", 1'b0);
       "edges": run_case("edges", 1'b0);
-      "steep": run_case("steep", 1'b0);
+      "steep": test_steep();
       "clk_reset": begin
         arm_watchdog(400000);
         calibrate_latency();

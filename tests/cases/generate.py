@@ -180,10 +180,10 @@ def depth_error(engine, depth, color=None):
 
 # case output
 
-def write_case(root, name, note, writes, beats, engine, extra_lanes=()):
+def write_case(root, name, note, writes, beats, engine, extra_lanes=(), keep_keys=False):
     for address, data in writes:
         engine.write_register(address, data)
-    run = engine.run([tuple(beat) for beat in beats], keep_keys=bool(extra_lanes))
+    run = engine.run([tuple(beat) for beat in beats], keep_keys=keep_keys or bool(extra_lanes))
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "tile.hex"), "w") as handle:
@@ -343,6 +343,35 @@ def main():
                "early ends do not send keep the contents quick loaded. The reference segment ends late, "
                "view 1 and the hypotheses end early and two beats carry a wrong segment code.",
                registers(1, WORKLOAD_SEED, model.DEFAULT_PERTURB, 37, workload_views), beats, engine)
+
+    # shrink and shrink2, run back to back after steep in one simulation
+    rng = random.Random(4242)
+    shrink_views = [view_registers(a, t) for a, t in (
+        affine_view(((0.10, 0.0), (0.0, 0.02)), (0.6, 0.1), (40.0, 20.5)),
+        affine_view(((0.12, 0.0), (0.0, 0.025)), (-0.5, 0.0), (48.0, 30.5)),
+        affine_view(((0.5, -0.25), (0.25, 0.5)), (0.0, 0.8), (90.0, 40.0)),
+    )]
+    reference = [[rng.randrange(256) for _ in range(model.REF_SIZE)] for _ in range(model.REF_SIZE)]
+    hypotheses = fronto_hypotheses(rng)
+    view0_words = []
+    for name, note in (
+            ("shrink", "views that shrink the reference tile onto a few source words, so that most samples "
+                       "use a held word. View 0 needs one word of each of its memories in the whole "
+                       "half-iteration, view 1 straddles two words and view 2, at half scale and turned, "
+                       "stalls the fetch stage. One half-iteration."),
+            ("shrink2", "load it right after the shrink case in the same simulation. The same views, reference "
+                        "and hypotheses, but other source pixels, so that a word kept from the run before "
+                        "holds stale data at the address that the first samples of view 0 need.")):
+        sources = [[[rng.randrange(256) for _ in range(model.SRC_COLS)] for _ in range(model.SRC_ROWS)]
+                   for _ in range(model.VIEWS)]
+        run = write_case(args.out, name, note,
+                         registers(1, 0x5EED0005, model.DEFAULT_PERTURB, 100, shrink_views),
+                         model.tile_beats(reference, sources, hypotheses), engine, keep_keys=True)
+        view0_words.append(set(word for key in run["first_keys"] if key is not None and key[0] == 0
+                               for word in model.sample_words(key)))
+    print("  shrink view 0 words: %s" % sorted(view0_words[0]))
+    if len(view0_words[0]) != 2 or view0_words[0] != view0_words[1]:
+        raise SystemExit("shrink view 0 must need the same single word of each of its memories in both runs")
 
 
 if __name__ == "__main__":
