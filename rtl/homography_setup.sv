@@ -58,11 +58,11 @@ module homography_setup
   endfunction
 
   // operand select
-  logic        op_valid [2];
+  logic        op_valid [1:0];
   logic [23:0] op_t [2];
   logic [19:0] op_p [2];
   logic [23:0] op_a [2];
-  logic [4:0]  op_entry [2];
+  logic [4:0]  op_entry [1:0];
 
   // entry e = 2 * build_count + j holds H[view][row][column] with e = 9 * view + 3 * row + column
   for (genvar j = 0; j < 2; j++) begin : g_operand
@@ -90,28 +90,28 @@ module homography_setup
   end
 
   // multiplier pipeline, two lanes
-  logic               m0_valid [2];
+  logic               m0_valid [1:0];
   logic               m0_last;
   logic [1:0]         m0_slot;
-  logic [4:0]         m0_entry [2];
+  logic [4:0]         m0_entry [1:0];
   logic signed [23:0] m0_t [2];
   logic [19:0]        m0_p [2];
-  logic signed [23:0] m0_a [2];
+  logic signed [23:0] m0_a [1:0];
 
-  logic               m1_valid [2];
+  logic               m1_valid [1:0];
   logic               m1_last;
   logic [1:0]         m1_slot;
-  logic [4:0]         m1_entry [2];
+  logic [4:0]         m1_entry [1:0];
   logic signed [33:0] m1_low [2];
   logic signed [33:0] m1_high [2];
-  logic signed [23:0] m1_a [2];
+  logic signed [23:0] m1_a [1:0];
 
-  logic               m2_valid [2];
+  logic               m2_valid [1:0];
   logic               m2_last;
   logic [1:0]         m2_slot;
-  logic [4:0]         m2_entry [2];
+  logic [4:0]         m2_entry [1:0];
   logic signed [27:0] m2_rounded [2];
-  logic signed [23:0] m2_a [2];
+  logic signed [23:0] m2_a [1:0];
 
   logic [23:0]        result [2];
 

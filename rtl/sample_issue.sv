@@ -51,13 +51,13 @@ module sample_issue
   assign candidate_end = next_view == 2'd2 && next_row == 3'd4;
 
   // the two groups of the bundle in the window coordinate register
-  logic       group_valid [2];
-  logic [8:0] group_pass_index [2];
-  logic [2:0] group_candidate [2];
-  logic [1:0] group_view [2];
-  logic [2:0] group_row [2];
-  logic [4:0] group_hx [2];
-  logic [4:0] group_hy [2];
+  logic       group_valid [1:0];
+  logic [8:0] group_pass_index [1:0];
+  logic [2:0] group_candidate [1:0];
+  logic [1:0] group_view [1:0];
+  logic [2:0] group_row [1:0];
+  logic [4:0] group_hx [1:0];
+  logic [4:0] group_hy [1:0];
   logic [1:0] prime;
   logic [3:0] position;
 
@@ -66,13 +66,13 @@ module sample_issue
   logic       step;
   logic       form;
   logic [3:0] start;
-  logic       lead_valid [2];
-  logic [8:0] lead_pass_index [2];
-  logic [2:0] lead_candidate [2];
-  logic [1:0] lead_view [2];
-  logic [2:0] lead_row [2];
-  logic [4:0] lead_hx [2];
-  logic [4:0] lead_hy [2];
+  logic       lead_valid [1:0];
+  logic [8:0] lead_pass_index [1:0];
+  logic [2:0] lead_candidate [1:0];
+  logic [1:0] lead_view [1:0];
+  logic [2:0] lead_row [1:0];
+  logic [4:0] lead_hx [1:0];
+  logic [4:0] lead_hy [1:0];
 
   assign shift_needed = (prime != 2'd0) || (position >= 4'd5);
   assign step = !hold && shift_needed && next_ready;

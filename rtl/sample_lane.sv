@@ -70,8 +70,8 @@ module sample_lane
   logic [39:0]  ref_row;
   logic [63:0]  ref_bytes;
   logic [7:0]   ref_value;
-  logic signed [29:0] x_product [3];
-  logic signed [29:0] y_product [3];
+  logic signed [29:0] x_product [2:0];
+  logic signed [29:0] y_product [2:0];
 
   assign h_select = issue_group ? group_h1 : group_h0;
   assign ref_row = issue_group ? group_ref1 : group_ref0;
@@ -93,8 +93,8 @@ module sample_lane
   logic               p1_valid;
   logic [7:0]         p1_ref;
   logic [18:0]        p1_tag;
-  logic signed [29:0] p1_x [3];
-  logic signed [29:0] p1_y [3];
+  logic signed [29:0] p1_x [2:0];
+  logic signed [29:0] p1_y [2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
