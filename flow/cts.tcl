@@ -47,6 +47,34 @@ foreach {pin net} $memory_clocks {
   $pin connect $net
 }
 
+# memory clock gates one level up
+# On a leaf of the register tree, a memory's clock gate added its own delay and
+# clocked the memory 10 to 25 ps after the registers that drive it, which every
+# memory input then paid for in hold buffers. Each gate is moved to the net that
+# drives its leaf buffer, so the memory is clocked with those registers. This
+# takes about 15 ps of setup from the memory inputs, where the source memories'
+# address pins keep over 250 ps.
+set memory_clock_pins {}
+foreach {pin net} $memory_clocks {
+  lappend memory_clock_pins [get_pins [[$pin getInst] getName]/clk]
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set gate_clock [[$driver getInst] findITerm CLK]
+    set leaf_net [$gate_clock getNet]
+    foreach leaf_pin [$leaf_net getITerms] {
+      set leaf [$leaf_pin getInst]
+      if {[$leaf_pin isOutputSignal] && [regexp {^BUF} [[$leaf getMaster] getName]]} {
+        set upper_net [[$leaf findITerm A] getNet]
+        $gate_clock disconnect
+        $gate_clock connect $upper_net
+        puts "[[$driver getInst] getName]: clock from [$upper_net getName], was [$leaf_net getName]"
+      }
+    }
+  }
+}
+
 # constraints for propagated clocks
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -56,8 +84,19 @@ report_clock_skew
 report_clock_latency
 
 # setup, then hold at the fast corner with a margin
+# The registers get 15 ps, 5 ps over the margin after routing, which covers the
+# threshold swaps of the later setup repairs on shift paths. The memory inputs
+# keep 25 ps, because their wires read up to 30 ps worse once extracted; a larger
+# hold uncertainty at the memory clock pins (the SDC's 8 ps and 10 more) gives them
+# that during this repair alone. The delay cells, barred by default, are let in for
+# hold alone.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 25
+set_clock_uncertainty -hold 18 $memory_clock_pins
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 15
+set_dont_use $delay_cells
+unset_clock_uncertainty -hold $memory_clock_pins
 detailed_placement
 check_placement
 
