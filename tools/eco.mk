@@ -1,0 +1,21 @@
+# threshold-voltage ECO on the final database, run by laypnr
+# This file is read before pnr.mk, which sets PNR_RUN and the flow's exports.
+PNR_DIR ?= build/mvs_engine/pnr
+VT_MIX_DEF ?= $(PNR_DIR)/10_vt.def
+VT_MIX_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# A mix outside its limits deletes the DEF, so that the next make runs the ECO again.
+$(PNR_DIR)/10_vt.def: $(PNR_DIR)/9_final.def flow/libraries.tcl flow/eco_vt.tcl scripts/vt_mix.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/10_vt.log flow/eco_vt.tcl
+	tclsh scripts/vt_mix.tcl $@ $(VT_MIX_LEFS) > $(PNR_DIR)/10_vt_mix.rpt \
+	  || { cat $(PNR_DIR)/10_vt_mix.rpt; rm -f $@; exit 1; }
+	cat $(PNR_DIR)/10_vt_mix.rpt
+
+$(PNR_DIR)/10_vt.odb $(PNR_DIR)/10_vt.v $(PNR_DIR)/10_vt.gds: $(PNR_DIR)/10_vt.def
+
+.PHONY: eco-vt vt-mix
+eco-vt: $(PNR_DIR)/10_vt.def
+
+vt-mix:
+	tclsh scripts/vt_mix.tcl $(VT_MIX_DEF) $(VT_MIX_LEFS)
