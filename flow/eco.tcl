@@ -13,6 +13,8 @@ if {[info exists ::env(ECO_SPEF_SS)] && [info exists ::env(ECO_SPEF_FF)]} {
   read_spef -corner ff $::env(ECO_SPEF_FF)
 } else {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/10_eco_start.spef
+  read_spef $::env(RESULTS_DIR)/10_eco_start.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -71,6 +73,8 @@ global_connect
 check_placement
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/10_eco.spef
+read_spef $::env(RESULTS_DIR)/10_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 
