@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG := signoff/mvs_engine.toml
 SIGNOFF_DIR ?= build/signoff
+SIGNOFF_ARGS ?=
 
 # the placed and stitched design, as DEF and netlist, from the layout flow
 PNR_DIR ?= build/mvs_engine/pnr
@@ -18,7 +19,7 @@ PLACE_NETLIST ?= $(PNR_DIR)/5_stitch.v
 
 .PHONY: all check-floorplan signoff signoff-early ci
 
-all: synth place
+all: synth place eco-vt
 
 check-floorplan: place
 	CHECK_DEF=$(PLACE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
@@ -54,11 +55,21 @@ own-checks:
 clock-table:
 	$(PYTHON) scripts/clock_latency.py $(SIGNOFF_RUN)
 
-# the sign-off run, then the own checks, which run even when sign-off fails
-signoff: synth layout
+# Sign-off of the closed layout and of its threshold-voltage ECO, each followed
+# by the own checks; every step runs even when one before it fails.
+VT_CONFIG := signoff/mvs_engine_vt.toml
+VT_DEF := $(PNR_DIR)/10_vt.def
+VT_NETLIST := $(PNR_DIR)/10_vt.v
+
+signoff: synth layout eco-vt
 	status=0; \
-	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	SCAN_EN_FREE=0 $(SIGNOFF) run $(VT_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory vt-mix VT_MIX_DEF=$(VT_DEF) || status=1; \
+	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(VT_DEF) FINAL_NETLIST=$(VT_NETLIST) \
+	  SIGNOFF_RUN=$(SIGNOFF_DIR)/mvs_engine_vt || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
 	exit $$status
 
 # placement picture by unit, and the routed layout
