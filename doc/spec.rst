@@ -610,6 +610,185 @@ the clock tree and hold repair. Both lane counts lie above the planned 50,000
 placed cells, and two lanes come nearest. The nominal figure is then 273 cycles a
 pixel, and the limit on the workload 327.6.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The requirements estimate 50,000 placed cells. The lane count moves the size
+most, and two lanes, the fewest allowed, give 74,971 synthesized cells and
+82,041 placed cells without fill and taps (layout run layout-4). The table shows
+what each cell serves. ``scripts/unit_cells.py`` gives registers, memories and
+clock gates to their unit by instance path. Gates lose their unit in flat
+synthesis, so each is given to the units whose registers, memories or outputs
+its fan-out reaches, shared equally where it reaches several. The memories' own
+area (11,938 um2) is left out.
+
+.. list-table:: Cells by unit, synthesized netlist and routed layout-4
+   :header-rows: 1
+
+   * - Unit
+     - Cells, synthesis
+     - Flip-flops
+     - Area, synthesis (um2)
+     - Cells, routed
+     - Area, routed (um2)
+   * - ``u_tile_loader``
+     - 415
+     - 166
+     - 74.0
+     - 418
+     - 86.4
+   * - ``u_ref_window``
+     - 1,950
+     - 622
+     - 306.5
+     - 1,936
+     - 350.9
+   * - ``u_candidate_gen``
+     - 4,198
+     - 1,050
+     - 606.9
+     - 4,134
+     - 677.0
+   * - ``u_homography_setup``
+     - 10,308
+     - 2,531
+     - 1,552.6
+     - 10,172
+     - 1,730.7
+   * - ``u_sample_issue``
+     - 3,073
+     - 662
+     - 468.6
+     - 2,972
+     - 507.9
+   * - ``u_source_fetch``
+     - 10,403
+     - 2,567
+     - 1,547.6
+     - 10,262
+     - 1,716.9
+   * - sample lane 0
+     - 12,438
+     - 1,500
+     - 1,673.4
+     - 12,198
+     - 1,761.9
+   * - sample lane 1
+     - 12,509
+     - 1,500
+     - 1,677.2
+     - 12,216
+     - 1,758.8
+   * - ``u_ncc_accum``
+     - 3,224
+     - 553
+     - 440.5
+     - 3,207
+     - 478.4
+   * - ``u_ncc_score``
+     - 5,061
+     - 728
+     - 693.7
+     - 5,013
+     - 746.5
+   * - ``u_candidate_select``
+     - 5,671
+     - 1,578
+     - 880.7
+     - 5,624
+     - 991.5
+   * - ``u_result_stream``
+     - 1,016
+     - 282
+     - 155.0
+     - 1,012
+     - 176.2
+   * - ``u_reg_file``
+     - 3,454
+     - 1,091
+     - 585.7
+     - 3,362
+     - 658.2
+   * - ``u_reg_port``
+     - 288
+     - 89
+     - 41.6
+     - 286
+     - 47.9
+   * - ``u_sequencer``
+     - 107
+     - 17
+     - 13.0
+     - 104
+     - 14.1
+   * - reset synchronizers
+     - 6
+     - 4
+     - 1.6
+     - 9
+     - 1.7
+   * - source memories, logic at the pins
+     - 174
+     - 0
+     - 10.2
+     - 132
+     - 9.7
+   * - hypothesis memories, logic at the pins
+     - 505
+     - 0
+     - 46.8
+     - 484
+     - 45.7
+   * - reference memory, logic at the pins
+     - 95
+     - 0
+     - 9.3
+     - 89
+     - 9.5
+   * - output ports, logic at the pins
+     - 76
+     - 0
+     - 3.7
+     - 69
+     - 3.2
+   * - total
+     - 74,971
+     - 14,940
+     - 10,788.6
+     - 73,699
+     - 11,773.1
+
+The routed counts of the units are lower where repair merged or removed gates,
+and their areas higher where it sized gates up. The layout adds these cells:
+
+.. list-table:: Cells added by the layout, layout-4
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - timing repair buffers
+     - 4,661
+     - 352.9
+   * - timing repair logic (restructured gates)
+     - 867
+     - 92.9
+   * - slew and load repair
+     - 69
+     - 6.3
+   * - hold buffers and delay cells
+     - 1,773
+     - 115.8
+   * - clock tree buffers
+     - 669
+     - 122.7
+   * - port buffers
+     - 303
+     - 23.9
+   * - taps and row ends (not counted as placed cells)
+     - 7,278
+     - 212.2
+
 Outline
 ~~~~~~~
 
@@ -651,6 +830,18 @@ Pipe and margins
 ~~~~~~~~~~~~~~~~
 
 The sample pipe uses 20 of its 22 cycles. Hold on the memory inputs needs about
-50 ps at every corner, about five delay buffers an input on the 1,180 memory
-inputs, and the shift paths need more; the trial layout at two lanes inserted
-about 8,500 hold buffers in all.
+50 ps at every corner. The memory clock gates hang one level above the register
+tree's leaves, so each memory is clocked with the registers that drive it. Hold
+repair keeps a margin of 25 ps on the memory inputs and 15 ps elsewhere, 5 ps
+over the routed margin, which leaves room for the threshold swaps of the leakage
+recovery. The scan shift paths, whose natural slack is 15 to 30 ps, then need
+few buffers. Layout-4 has 1,773 hold buffers and delay cells.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The mix counts placed standard cells that carry logic, by the flavour that their
+cell name gives (``_R``, ``_L``, ``_SL``). Taps, row ends, fill and decap cells are
+left out, and so are the memories. SLVT must be at most 35% of that count and
+RVT at least 30%. ``scripts/vt_mix.tcl`` gives the count with and without the
+physical cells, from the DEF.
