@@ -615,12 +615,13 @@ Cells by unit
 
 The requirements estimate 50,000 placed cells. The lane count moves the size
 most, and two lanes, the fewest allowed, give 74,971 synthesized cells and
-82,041 placed cells without fill and taps (layout run layout-4). The table shows
+82,039 placed cells without fill and taps (sign-off run on layout-4). The table shows
 what each cell serves. ``scripts/unit_cells.py`` gives registers, memories and
 clock gates to their unit by instance path. Gates lose their unit in flat
 synthesis, so each is given to the units whose registers, memories or outputs
-its fan-out reaches, shared equally where it reaches several. The memories' own
-area (11,938 um2) is left out.
+its fan-out reaches, shared equally where it reaches several, so the totals
+differ from whole counts by rounding. The memories' own area (11,938 um2) is left
+out.
 
 .. list-table:: Cells by unit, synthesized netlist and routed layout-4
    :header-rows: 1
