@@ -90,6 +90,16 @@ The records below the table give the reports, the diagnosis and the fix.
      - 0
      - 74,971 synthesized, 88,838 placed
      - 13,037 (sign-off)
+   * - layout-4
+     - 2
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +34.1 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 28 edges over the adjusted capacity by one to three tracks
+     - 0
+     - 74,971 synthesized, 82,039 placed
+     - 12,495 (sign-off)
 
 Records
 -------
@@ -99,4 +109,8 @@ Records
 * ``layout-1.rst``: the first layout at two lanes and its sign-off timing
 * ``layout-2.rst``: the resized outline and the first whole sign-off run
 * ``layout-3.rst``: the frozen RTL on the final outline, the denser top straps
-  and the whole sign-off run (``signoff.csv`` holds its figures)
+  and the whole sign-off run
+* ``rtl-recode.rst``: the unpacked arrays recoded for the rtl check
+* ``mutants-1.rst``: the held-word test and the four surviving mutants
+* ``hold-1.rst``: the hold buffers by class, their cause and the clock tree fix
+* ``layout-4.rst``: the first SIGNOFF PASS (``signoff.csv`` holds its figures)
