@@ -35,7 +35,7 @@ FINAL_NETLIST ?= $(PNR_DIR)/9_final.v
 SIGNOFF_RUN ?= $(SIGNOFF_DIR)/mvs_engine
 OWN_CHECKS := scan-shift reset-x check-floorplan-final memory-power
 
-.PHONY: check-floorplan-final memory-power own-checks clock-table pictures
+.PHONY: check-floorplan-final memory-power own-checks clock-table slack-table pictures
 
 check-floorplan-final:
 	CHECK_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
@@ -54,6 +54,9 @@ own-checks:
 
 clock-table:
 	$(PYTHON) scripts/clock_latency.py $(SIGNOFF_RUN)
+
+slack-table:
+	$(PYTHON) scripts/slack_table.py $(SIGNOFF_RUN)
 
 # Sign-off of the closed layout and of its threshold-voltage ECO, each followed
 # by the own checks; every step runs even when one before it fails.
