@@ -85,9 +85,10 @@ outline, placement and clock tree to layout-4::
 
 The standard cells' leakage fell by 62%, but the nine memories leak 1.160 mW at
 TT by their Liberty and are untouched, so the block's leakage fell by 4%. Setup
-at SS ended 10.6 ps over the limit, below the ECO's own 12 ps margin, because the
-ECO times with the router's extraction, which reads the worst path about 1 ps
-under sign-off's at the start and a few ps apart after the swaps.
+at SS ended 10.6 ps over the limit, under the ECO's own 12 ps margin. The ECO
+times with the router's extraction, which read the worst path 7 ps under
+sign-off's before the swaps (+26.9 against +34.1 ps) and 1 ps over it after them
+(+11.6 against +10.6 ps), so the margin is not a bound on sign-off's figure.
 
 Not checked: the mix on the memories (they have no flavour), and leakage at SS,
 which the kit's tables put at about seven times the TT figure.
