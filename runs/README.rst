@@ -100,6 +100,16 @@ The records below the table give the reports, the diagnosis and the fix.
      - 0
      - 74,971 synthesized, 82,039 placed
      - 12,495 (sign-off)
+   * - vt-1
+     - 2
+     - ECO on layout-4, whole sign-off, SIGNOFF PASS
+     - +10.6 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 
+     - 0
+     - 82,039 placed, 12,694 swapped
+     - 12,495 (sign-off)
 
 Records
 -------
@@ -113,4 +123,6 @@ Records
 * ``rtl-recode.rst``: the unpacked arrays recoded for the rtl check
 * ``mutants-1.rst``: the held-word test and the four surviving mutants
 * ``hold-1.rst``: the hold buffers by class, their cause and the clock tree fix
-* ``layout-4.rst``: the first SIGNOFF PASS (``signoff.csv`` holds its figures)
+* ``layout-4.rst``: the first SIGNOFF PASS
+* ``vt-1.rst``: the threshold-voltage ECO and its sign-off (``signoff.csv`` holds
+  the figures of both runs)
