@@ -53,6 +53,3 @@ place: $(PNR_DIR)/5_stitch.odb
 route: $(PNR_DIR)/8_route.odb
 layout: $(PNR_DIR)/9_final.def
 
-# an ECO round on the final database; ECO_EDITS names the script of edits
-$(PNR_DIR)/10_eco.odb: $(PNR_DIR)/9_final.def flow/libraries.tcl flow/eco.tcl $(ECO_EDITS)
-	ECO_EDITS=$(abspath $(ECO_EDITS)) $(PNR_RUN) -log $(PNR_DIR)/10_eco.log flow/eco.tcl
