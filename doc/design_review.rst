@@ -88,8 +88,9 @@ column names the test or run that covers it.
      - The 2x2 footprint select for each lane slot sits in ``source_fetch``
        beside the read-data registers; each lane receives 32 pixel bits and its
        weights.
-     - layout runs layout-2 and layout-3: global routing at most two tracks
-       over the adjusted capacity on any edge, no router violations (runs/)
+     - layout runs layout-2, layout-3 and layout-4: global routing at most three
+       tracks over the adjusted capacity on any edge, no router violations
+       (runs/)
    * - R8
      - Hold buffers on about 1,180 memory inputs and on shift paths add about
        8,000 cells after synthesis, so a lane count chosen at 50,000
@@ -98,7 +99,8 @@ column names the test or run that covers it.
      - ``LANES`` is chosen on the placed cell count of a trial layout through
        hold repair.
      - trial layout trial-3 through hold repair (synthesized and placed counts
-       and the lane count in runs/)
+       and the lane count in runs/); hold-1 and layout-4, where the memory clocks
+       and hold margins take the hold buffers from 8,579 to 1,773
    * - S1
      - Two 12-bit view costs of 2,100 sum to 4,200, which wraps to 104 in a
        12-bit field, so a poor candidate beats a good one.
