@@ -124,6 +124,7 @@ Records
 * ``mutants-1.rst``: the held-word test and the four surviving mutants
 * ``hold-1.rst``: the hold buffers by class, their cause and the clock tree fix
 * ``layout-4.rst``: the first SIGNOFF PASS
+* ``views-1.rst``: the hand-off views and their comparison with the layout
 * ``own-checks.rst``: the own checks and the bad inputs that each failed on
 * ``vt-1.rst``: the threshold-voltage ECO and its sign-off (``signoff.csv`` holds
   the figures of both runs)
