@@ -846,3 +846,10 @@ cell name gives (``_R``, ``_L``, ``_SL``). Taps, row ends, fill and decap cells 
 left out, and so are the memories. SLVT must be at most 35% of that count and
 RVT at least 30%. ``scripts/vt_mix.tcl`` gives the count with and without the
 physical cells, from the DEF.
+
+The routed layout (layout-4) already meets both limits with RVT 72.9% and SLVT
+6.9% of its 82,039 logic cells. The leakage-recovery ECO swaps every cell that
+its slack allows toward RVT and keeps the clock tree's cells. After it (run vt-1)
+the mix is RVT 84.5%, LVT 14.5% and SLVT 1.0%, and leakage at TT on the workload
+is 1.193 mW, of which 0.032 mW is in the standard cells (0.084 mW before) and
+1.160 mW in the memories.
