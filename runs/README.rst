@@ -110,6 +110,16 @@ The records below the table give the reports, the diagnosis and the fix.
      - 0
      - 82,039 placed, 12,694 swapped
      - 12,495 (sign-off)
+   * - release-1.0
+     - 2
+     - clean rebuild to GDS and ECO, both sign-off runs under the release bars
+     - +34.1, +10.6 after ECO (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 
+     - 0
+     - 82,039 placed
+     - 12,495 (sign-off)
 
 Records
 -------
@@ -125,6 +135,8 @@ Records
 * ``hold-1.rst``: the hold buffers by class, their cause and the clock tree fix
 * ``layout-4.rst``: the first SIGNOFF PASS
 * ``views-1.rst``: the hand-off views and their comparison with the layout
+* ``release-1.0.rst``: ``make signoff`` under the release bars from a clean
+  checkout, both configurations
 * ``own-checks.rst``: the own checks and the bad inputs that each failed on
 * ``vt-1.rst``: the threshold-voltage ECO and its sign-off (``signoff.csv`` holds
   the figures of both runs)
