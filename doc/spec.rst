@@ -497,6 +497,165 @@ once, and its acknowledge is dropped. The requester is reset by the same
 ``reg_rst_n`` and must hold ``reg_req`` low while it is asserted. After the
 reset the front end takes a request only once it has seen ``reg_req`` low.
 
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Register banks that load in few cycles have their clock gated. A bank is a set
+of flip-flops that load under one enable. Each gated bank gets a
+``clock_gate`` wrapper of its own, whose enable is the bank's whole load
+condition, its synchronous reset included. The flip-flops behind the gate load
+on every gated edge, so their enable multiplexers are removed. The test enable of
+every gate is ``scan_en``, so every flip-flop is clocked in ``shift`` mode.
+
+The rules for a bank are:
+
+- A bank of fewer than 16 flip-flops keeps its multiplexer and the free clock.
+- The enable is formed from registered signals (valid, load, stall, pointers)
+  in a few gate levels. The gate is clocked ahead of its flip-flops by its own
+  subtree's insertion delay, so a bank whose enable would come from a long path
+  keeps its multiplexer.
+- The gate opens on every load condition of the bank. A gate that opened only on
+  writes would leave the read-data register unknown on the first read and lose
+  ``PERF_CYCLES``.
+- The ``regclk`` domain, the synchronizers and the reset synchronizers keep a
+  free clock. So do banks that load in most cycles (the sample lanes, which
+  advance in 96% of cycles, the fetch stage and the held source words).
+- Memory clock gates stay as they are, one per memory wrapper.
+
+The gated banks are listed below, with the share of clk cycles in which each
+loaded in a run of the workload on release 1.0 (run gating-1). A row with
+several banks (an array) gives the sum of their flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Banks
+     - Flip-flops
+     - Load share
+     - Enable
+   * - ``u_homography_setup``
+     - ``slot_h`` entries
+     - 81
+     - 1,944
+     - 0.8%
+     - result of the entry's multiplier lane for that slot and entry
+   * -
+     - ``slot_*`` labels, ``build_plane``
+     - 4
+     - 121
+     - 0.8% to 2.4%
+     - ``take`` to that slot
+   * - ``u_candidate_select``
+     - ``plane_queue`` entries
+     - 16
+     - 832
+     - 0.2%
+     - ``cand_take`` at that write pointer
+   * -
+     - ``pixel_*`` entries
+     - 4
+     - 296
+     - 0.1%
+     - ``pixel_push`` at that write pointer
+   * -
+     - cost stage, best, result, write-back
+     - 5
+     - 424
+     - 0.2% to 2.4%
+     - the stage's valid
+   * - ``u_candidate_gen``
+     - candidate buffers (``buf_*``), ``delta_*``
+     - 17
+     - 968
+     - 0.2% to 1%
+     - the buffer entry's load
+   * - ``u_source_fetch``
+     - ``read_data``, ``arrive_addr`` per memory
+     - 6
+     - 816
+     - 12.7%
+     - that memory's read enable, one cycle late
+   * -
+     - skid buffer
+     - 1
+     - 133
+     - 4.0%
+     - ``c_move`` while the fetch stage is full
+   * - ``u_ref_window``
+     - ``window`` rows, row registers, ``low_word``
+     - 8
+     - 567
+     - 0.4% to 1.7%
+     - row load and fetch
+   * - ``u_sample_issue``
+     - ``group_*``
+     - 1
+     - 566
+     - 37%
+     - ``form``
+   * - ``u_ncc_accum``
+     - ``acc_*``, ``sum_*``
+     - 4
+     - 370
+     - 7% to 37%
+     - hit of that view, last sample
+   * - ``u_result_stream``
+     - ``fifo_*`` entries
+     - 3
+     - 195
+     - 0.2%
+     - write to that entry
+   * - ``u_tile_loader``
+     - ``beat_data``, ``write_addr``
+     - 1
+     - 136
+     - 1.7%
+     - ``take``
+   * - ``u_reg_file``
+     - view constants
+     - 36
+     - 864
+     - under 0.1%
+     - reset, or accepted write to that word
+   * -
+     - ``SEED``, ``PERTURB``, ``ITER_HALVES``, ``PERF_START``
+     - 1
+     - 65
+     - under 0.1%
+     - reset, or accepted write to a configuration register
+   * -
+     - ``access_*`` capture registers
+     - 1
+     - 49
+     - under 0.1%
+     - ``capture`` (every request)
+   * -
+     - ``rdata_hold``
+     - 1
+     - 32
+     - under 0.1%
+     - every read
+   * -
+     - ``PERF_CYCLES`` counter
+     - 1
+     - 32
+     - 42%
+     - reset, start, open, and each count step
+
+The register file's banks load under a synchronous reset, which the analysis
+run does not turn into gates, so their shares are counted from the same run's
+toggles: 40 register writes and a few reads in 129,348 clk cycles, and 54,684
+steps of ``PERF_CYCLES``. ``RUN_CYCLES`` steps in 98% of the run's cycles and
+keeps a free clock. With about
+2.2 fF of clock pin for each gate, the 190 or so gates cost about 0.5 mW at TT
+against an estimated 14 mW that the banks save (flip-flop clock pins of 1.37 uW
+each and their leaf nets), which would bring the workload's power from 44.07 mW
+(release 1.0, TT) to about 30 mW. The estimate rests on the analysis netlist and
+on release 1.0's figures for a flip-flop and a leaf, so the layout's own power
+run decides.
+
 Register port
 -------------
 
