@@ -58,6 +58,12 @@ set_false_path -from [get_ports scan_en]
 # them under the bounds of the constraints.
 set_false_path -from [get_ports {rst_n reg_rst_n}]
 
+# Analysis only: every enable becomes a clock gate, so that a run of the
+# workload on this netlist gives each enable's share of loading cycles.
+if {[info exists ::env(GATING_ANALYSIS)] && $::env(GATING_ANALYSIS)} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 1
+}
+
 file mkdir $out_dir
 synthesize -stages $out_dir/stages -words $out_dir/words.v
 
@@ -71,3 +77,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 report_self_check > $out_dir/self_check.txt
 
 write_netlist $out_dir/$top.v
+write_register_record -flat $out_dir/registers.tsv
