@@ -3,6 +3,7 @@ module candidate_gen
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         run_start,
   input  logic         pass_start,
   input  logic         pass_color,

@@ -3,6 +3,7 @@ module candidate_select
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         pass_start,
   input  logic         pass_color,
   input  logic         cand_take,

@@ -3,6 +3,7 @@ module homography_setup
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         pass_start,
 
   input  logic         cand_take,

@@ -99,6 +99,7 @@ module mvs_engine
   reg_file u_reg_file (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
     .req_level         (req_level),
     .hold_write        (hold_write),
     .hold_addr         (hold_addr),
@@ -171,6 +172,7 @@ module mvs_engine
   tile_loader u_tile_loader (
     .clk         (clk),
     .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
     .load_start  (load_start),
     .tile_tdata  (tile_tdata),
     .tile_tvalid (tile_tvalid),
@@ -218,6 +220,7 @@ module mvs_engine
   candidate_gen u_candidate_gen (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
     .run_start         (run_start),
     .pass_start        (pass_start),
     .pass_color        (pass_color),
@@ -258,6 +261,7 @@ module mvs_engine
   homography_setup u_homography_setup (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .pass_start      (pass_start),
     .cand_take       (cand_take),
     .cand_pass_index (cand_pass_index),
@@ -291,6 +295,7 @@ module mvs_engine
   ref_window u_ref_window (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .pass_start     (pass_start),
     .pass_color     (pass_color),
     .ref_rd_en      (ref_rd_en),
@@ -320,6 +325,7 @@ module mvs_engine
   sample_issue u_sample_issue (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
     .pass_start        (pass_start),
     .hold              (pipe_hold),
     .head_valid        (head_valid),
@@ -422,6 +428,7 @@ module mvs_engine
   source_fetch u_source_fetch (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .pass_start    (pass_start),
     .coord_valid   (coord_valid),
     .coord_visible (coord_visible),
@@ -459,6 +466,7 @@ module mvs_engine
   ncc_accum u_ncc_accum (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .term_valid      (term_valid),
     .term_r          (term_r),
     .term_s          (term_s),
@@ -510,6 +518,7 @@ module mvs_engine
   candidate_select u_candidate_select (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
     .pass_start        (pass_start),
     .pass_color        (pass_color),
     .cand_take         (cand_take),
@@ -541,6 +550,7 @@ module mvs_engine
   result_stream u_result_stream (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
     .unload_start      (unload_start),
     .rs_rd_en          (rs_rd_en),
     .rs_rd_addr        (rs_rd_addr),

@@ -3,6 +3,7 @@ module ncc_accum
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic [LANES-1:0]    term_valid,
   input  logic [LANES*8-1:0]  term_r,

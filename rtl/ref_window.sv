@@ -3,6 +3,7 @@ module ref_window
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pass_start,
   input  logic        pass_color,
 

@@ -3,6 +3,7 @@ module reg_file
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         req_level,
   input  logic         hold_write,
   input  logic [15:0]  hold_addr,

@@ -1,6 +1,7 @@
 module result_stream (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         unload_start,
   output logic [1:0]   rs_rd_en,
   output logic [7:0]   rs_rd_addr,

@@ -3,6 +3,7 @@ module sample_issue
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                pass_start,
   input  logic                hold,
 

@@ -3,6 +3,7 @@ module source_fetch
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 pass_start,
 
   input  logic [LANES-1:0]     coord_valid,
