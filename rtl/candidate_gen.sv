@@ -79,6 +79,8 @@ module candidate_gen
   logic [23:0] delta_a;
   logic [23:0] delta_b;
   logic [23:0] delta_c;
+  logic        delta_load;
+  logic        delta_clk;
   logic [51:0] own_plane;
   logic [23:0] sum_a;
   logic [23:0] sum_b;
@@ -208,12 +210,19 @@ module candidate_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_active && reads_done) begin
-      delta_a <= field_shift(lfsr_next[7:0], shift_ab);
-      delta_b <= field_shift(lfsr_next[15:8], shift_ab);
-      delta_c <= field_shift(lfsr_next[23:16], shift_c);
-    end
+  assign delta_load = job_active && reads_done;
+
+  clock_gate u_gate_delta (
+    .clk         (clk),
+    .enable      (delta_load),
+    .test_enable (scan_en),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
+    delta_a <= field_shift(lfsr_next[7:0], shift_ab);
+    delta_b <= field_shift(lfsr_next[15:8], shift_ab);
+    delta_c <= field_shift(lfsr_next[23:16], shift_c);
   end
 
   // saturating add to the own plane
@@ -235,20 +244,65 @@ module candidate_gen
   end
 
   // buffer fill
-  always_ff @(posedge clk) begin
-    if (job_start) begin
-      buf_hx[fill_ptr] <= next_hx;
-      buf_hy[fill_ptr] <= next_hy;
-      buf_index[fill_ptr] <= next_index;
-      buf_halo[fill_ptr] <= ((next_hx ^ 5'd2) == 5'd0) || ((next_hx ^ 5'd2) == 5'd31);
+  for (genvar entry = 0; entry < 2; entry++) begin : g_buf_entry
+    logic pixel_load;
+    logic pixel_clk;
+    logic partner_load;
+    logic partner_clk;
+
+    assign pixel_load = job_start && (fill_ptr == 1'(entry));
+    assign partner_load = capture_valid && (capture_op == 3'd0) && (fill_ptr == 1'(entry));
+
+    clock_gate u_gate_pixel (
+      .clk         (clk),
+      .enable      (pixel_load),
+      .test_enable (scan_en),
+      .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      buf_hx[entry] <= next_hx;
+      buf_hy[entry] <= next_hy;
+      buf_index[entry] <= next_index;
+      buf_halo[entry] <= ((next_hx ^ 5'd2) == 5'd0) || ((next_hx ^ 5'd2) == 5'd31);
     end
-    if (capture_valid && capture_op == 3'd0)
-      buf_partner[fill_ptr] <= capture_other;
-    for (int c = 0; c < CANDIDATES; c++) begin
-      if (capture_valid && capture_op == 3'(c))
-        buf_plane[fill_ptr][c] <= capture_plane;
-      if (job_active && reads_done && perturb_step != 2'd0 && {1'b1, perturb_step} == 3'(c))
-        buf_plane[fill_ptr][c] <= {new_a, new_b, new_c};
+
+    // own plane loads with the partner word
+    clock_gate u_gate_partner (
+      .clk         (clk),
+      .enable      (partner_load),
+      .test_enable (scan_en),
+      .gated_clk   (partner_clk)
+    );
+
+    always_ff @(posedge partner_clk) begin
+      buf_partner[entry] <= capture_other;
+      buf_plane[entry][0] <= capture_plane;
+    end
+
+    for (genvar c = 1; c < CANDIDATES; c++) begin : g_plane
+      logic plane_capture;
+      logic plane_perturb;
+      logic plane_load;
+      logic plane_clk;
+
+      assign plane_capture = capture_valid && (capture_op == 3'(c));
+      assign plane_perturb = job_active && reads_done && (perturb_step != 2'd0) && ({1'b1, perturb_step} == 3'(c));
+      assign plane_load = (plane_capture || plane_perturb) && (fill_ptr == 1'(entry));
+
+      clock_gate u_gate_plane (
+        .clk         (clk),
+        .enable      (plane_load),
+        .test_enable (scan_en),
+        .gated_clk   (plane_clk)
+      );
+
+      always_ff @(posedge plane_clk) begin
+        if (plane_perturb)
+          buf_plane[entry][c] <= {new_a, new_b, new_c};
+        else
+          buf_plane[entry][c] <= capture_plane;
+      end
     end
   end
 

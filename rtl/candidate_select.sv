@@ -62,6 +62,8 @@ module candidate_select
   logic        less_01;
   logic        less_02;
   logic        less_12;
+  logic        cost_load;
+  logic        cost_clk;
 
   // selection stage
   logic [11:0] candidate_cost;
@@ -71,26 +73,61 @@ module candidate_select
   logic        result_valid;
   logic        result_last;
   logic [63:0] result;
+  logic        result_load;
+  logic        result_clk;
 
   // write-back stage
   logic        color;
   logic [63:0] held;
   logic [4:1]  head_hx;
   logic        write_last;
+  logic        write_load;
+  logic        write_clk;
+  logic        held_load;
+  logic        held_clk;
 
   assign unused_fields = ^{cand_pass_index, cand_hx[0], cand_last};
 
   assign select_ready = (plane_count != 5'(PLANE_DEPTH)) && (pixel_count != 3'(PIXEL_DEPTH));
   assign pixel_push = cand_take & (cand_index == LAST_CANDIDATE);
 
-  always_ff @(posedge clk) begin
-    if (cand_take)
-      plane_queue[plane_write_ptr] <= cand_plane;
-    if (pixel_push) begin
-      pixel_hx[pixel_write_ptr] <= cand_hx[4:1];
-      pixel_hy[pixel_write_ptr] <= cand_hy;
-      pixel_partner[pixel_write_ptr] <= cand_partner;
-      pixel_halo[pixel_write_ptr] <= cand_partner_halo;
+  // queue entries
+  for (genvar entry = 0; entry < PLANE_DEPTH; entry++) begin : g_plane_entry
+    logic plane_load;
+    logic plane_clk;
+
+    assign plane_load = cand_take && (plane_write_ptr == 4'(entry));
+
+    clock_gate u_gate_plane (
+      .clk         (clk),
+      .enable      (plane_load),
+      .test_enable (scan_en),
+      .gated_clk   (plane_clk)
+    );
+
+    always_ff @(posedge plane_clk) begin
+      plane_queue[entry] <= cand_plane;
+    end
+  end
+
+  for (genvar entry = 0; entry < PIXEL_DEPTH; entry++) begin : g_pixel_entry
+    logic pixel_load;
+    logic pixel_clk;
+
+    assign pixel_load = pixel_push && (pixel_write_ptr == 2'(entry));
+
+    clock_gate u_gate_pixel (
+      .clk         (clk),
+      .enable      (pixel_load),
+      .test_enable (scan_en),
+      .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      pixel_hx[entry] <= cand_hx[4:1];
+      pixel_hy[entry] <= cand_hy;
+      pixel_partner[entry] <= cand_partner;
+      pixel_halo[entry] <= cand_partner_halo;
     end
   end
 
@@ -128,18 +165,25 @@ module candidate_select
       cost_valid_q <= cost_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (cost_valid) begin
-      cost_index_q <= cost_index;
-      cost_last_q <= (cost_pass_index == LAST_PIXEL);
-      cost_plane_q <= plane_queue[plane_read_ptr];
-      sum_01 <= {1'b0, view_cost[0]} + {1'b0, view_cost[1]};
-      sum_02 <= {1'b0, view_cost[0]} + {1'b0, view_cost[2]};
-      sum_12 <= {1'b0, view_cost[1]} + {1'b0, view_cost[2]};
-      less_01 <= view_cost[0] < view_cost[1];
-      less_02 <= view_cost[0] < view_cost[2];
-      less_12 <= view_cost[1] < view_cost[2];
-    end
+  assign cost_load = cost_valid;
+
+  clock_gate u_gate_cost (
+    .clk         (clk),
+    .enable      (cost_load),
+    .test_enable (scan_en),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    cost_index_q <= cost_index;
+    cost_last_q <= (cost_pass_index == LAST_PIXEL);
+    cost_plane_q <= plane_queue[plane_read_ptr];
+    sum_01 <= {1'b0, view_cost[0]} + {1'b0, view_cost[1]};
+    sum_02 <= {1'b0, view_cost[0]} + {1'b0, view_cost[2]};
+    sum_12 <= {1'b0, view_cost[1]} + {1'b0, view_cost[2]};
+    less_01 <= view_cost[0] < view_cost[1];
+    less_02 <= view_cost[0] < view_cost[2];
+    less_12 <= view_cost[1] < view_cost[2];
   end
 
   // two lowest view costs: drop the highest
@@ -155,22 +199,33 @@ module candidate_select
   // lowest cost wins, ties to the lower index
   assign better = (cost_index_q == 3'd0) || (candidate_cost < best_cost);
 
+  assign result_load = cost_valid_q && (cost_index_q == LAST_CANDIDATE);
+
+  // best keeps its multiplexer, because its load passes through the cost compare
   always_ff @(posedge clk) begin
     if (cost_valid_q && better) begin
       best_plane <= cost_plane_q;
       best_cost <= candidate_cost;
     end
-    if (cost_valid_q && cost_index_q == LAST_CANDIDATE) begin
-      result <= better ? {cost_plane_q, candidate_cost} : {best_plane, best_cost};
-      result_last <= cost_last_q;
-    end
+  end
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= better ? {cost_plane_q, candidate_cost} : {best_plane, best_cost};
+    result_last <= cost_last_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start)
       result_valid <= 1'b0;
     else
-      result_valid <= cost_valid_q && (cost_index_q == LAST_CANDIDATE);
+      result_valid <= result_load;
   end
 
   // word write-back once both pixels of the word are decided
@@ -183,20 +238,37 @@ module candidate_select
 
   assign sel_wr_color = color;
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      sel_wr_addr <= {pixel_hy[pixel_read_ptr], head_hx[4:2]};
-      if (pixel_halo[pixel_read_ptr]) begin
-        if (head_hx[1])
-          sel_wr_data <= {result, pixel_partner[pixel_read_ptr]};
-        else
-          sel_wr_data <= {pixel_partner[pixel_read_ptr], result};
-      end else begin
-        sel_wr_data <= {result, held};
-      end
-      if (!head_hx[1])
-        held <= result;
+  assign write_load = result_valid;
+  assign held_load = result_valid && !head_hx[1];
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    sel_wr_addr <= {pixel_hy[pixel_read_ptr], head_hx[4:2]};
+    if (pixel_halo[pixel_read_ptr]) begin
+      if (head_hx[1])
+        sel_wr_data <= {result, pixel_partner[pixel_read_ptr]};
+      else
+        sel_wr_data <= {pixel_partner[pixel_read_ptr], result};
+    end else begin
+      sel_wr_data <= {result, held};
     end
+  end
+
+  clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= result;
   end
 
   always_ff @(posedge clk) begin

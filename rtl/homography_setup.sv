@@ -48,6 +48,8 @@ module homography_setup
   logic [1:0]  build_slot;
   logic [51:0] build_plane;
   logic        take;
+  logic        plane_load;
+  logic        plane_clk;
 
   // pointer value 3 reads slot 2
   assign write_busy = write_slot[1] ? slot_busy[2] : slot_busy[write_slot[0]];
@@ -165,12 +167,23 @@ module homography_setup
                      : sum[23:0];
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 3; s++) begin
-      for (int e = 0; e < 27; e++) begin
-        if (m2_valid[e % 2] && m2_slot == 2'(s) && m2_entry[e % 2] == 5'(e)) begin
-          slot_h[s][e*24 +: 24] <= result[e % 2];
-        end
+  // homography entries
+  for (genvar s = 0; s < 3; s++) begin : g_slot
+    for (genvar e = 0; e < 27; e++) begin : g_entry
+      logic entry_load;
+      logic entry_clk;
+
+      assign entry_load = m2_valid[e % 2] && m2_slot == 2'(s) && m2_entry[e % 2] == 5'(e);
+
+      clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        slot_h[s][e*24 +: 24] <= result[e % 2];
       end
     end
   end
@@ -215,18 +228,40 @@ module homography_setup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      build_plane <= cand_plane;
-    end
-    for (int s = 0; s < 3; s++) begin
-      if (take && write_slot == 2'(s)) begin
-        slot_pass_index[s] <= cand_pass_index;
-        slot_hx[s] <= cand_hx;
-        slot_hy[s] <= cand_hy;
-        slot_index[s] <= cand_index;
-        slot_last[s] <= cand_last;
-      end
+  // plane being built
+  assign plane_load = take;
+
+  clock_gate u_gate_plane (
+    .clk         (clk),
+    .enable      (plane_load),
+    .test_enable (scan_en),
+    .gated_clk   (plane_clk)
+  );
+
+  always_ff @(posedge plane_clk) begin
+    build_plane <= cand_plane;
+  end
+
+  // slot labels
+  for (genvar s = 0; s < 3; s++) begin : g_label
+    logic label_load;
+    logic label_clk;
+
+    assign label_load = take && write_slot == 2'(s);
+
+    clock_gate u_gate_label (
+      .clk         (clk),
+      .enable      (label_load),
+      .test_enable (scan_en),
+      .gated_clk   (label_clk)
+    );
+
+    always_ff @(posedge label_clk) begin
+      slot_pass_index[s] <= cand_pass_index;
+      slot_hx[s] <= cand_hx;
+      slot_hy[s] <= cand_hy;
+      slot_index[s] <= cand_index;
+      slot_last[s] <= cand_last;
     end
   end
 

@@ -172,7 +172,6 @@ module mvs_engine
   tile_loader u_tile_loader (
     .clk         (clk),
     .rst_n       (clk_rst_n),
-    .scan_en     (scan_en),
     .load_start  (load_start),
     .tile_tdata  (tile_tdata),
     .tile_tvalid (tile_tvalid),

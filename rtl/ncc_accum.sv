@@ -150,14 +150,24 @@ module ncc_accum
     assign new_ss[v] = (restart ? 21'd0 : acc_ss[v]) + 21'(use_next ? part_ss[1] : part_ss[0]);
     assign new_rs[v] = (restart ? 21'd0 : acc_rs[v]) + 21'(use_next ? part_rs[1] : part_rs[0]);
 
-    always_ff @(posedge clk) begin
-      if (hit[v]) begin
-        acc_r[v] <= new_r[v];
-        acc_s[v] <= new_s[v];
-        acc_rr[v] <= new_rr[v];
-        acc_ss[v] <= new_ss[v];
-        acc_rs[v] <= new_rs[v];
-      end
+    logic       acc_load;
+    logic       acc_clk;
+
+    assign acc_load = hit[v];
+
+    clock_gate u_gate_acc (
+      .clk         (clk),
+      .enable      (acc_load),
+      .test_enable (scan_en),
+      .gated_clk   (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      acc_r[v] <= new_r[v];
+      acc_s[v] <= new_s[v];
+      acc_rr[v] <= new_rr[v];
+      acc_ss[v] <= new_ss[v];
+      acc_rs[v] <= new_rs[v];
     end
   end
 
@@ -170,7 +180,19 @@ module ncc_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sum_load;
+  logic sum_clk;
+
+  assign sum_load = |hit_last;
+
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     for (int v = 0; v < 3; v++) begin
       if (hit_last[v]) begin
         sums_view <= 2'(v);

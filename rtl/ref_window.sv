@@ -115,6 +115,10 @@ module ref_window
   logic       issue_last;
   logic [2:0] issue_offset;
   logic [8:0] issue_pass_index;
+  logic       low_load;
+  logic       low_clk;
+  logic       row_load;
+  logic       row_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
@@ -137,21 +141,42 @@ module ref_window
     data_last <= issue_last;
     data_offset <= issue_offset;
     data_pass_index <= issue_pass_index;
-    if (data_valid && !data_word) begin
-      low_word <= ref_rd_data;
-    end
-    if (data_valid && data_word) begin
-      row_low <= low_word;
-      row_high <= ref_rd_data;
-      row_index <= data_row;
-      row_offset <= data_offset;
-      row_last <= data_last;
-      row_pass_index <= data_pass_index;
-    end
+  end
+
+  assign low_load = data_valid && !data_word;
+  assign row_load = data_valid && data_word;
+
+  clock_gate u_gate_low (
+    .clk         (clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_word <= ref_rd_data;
+  end
+
+  clock_gate u_gate_row (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_low <= low_word;
+    row_high <= ref_rd_data;
+    row_index <= data_row;
+    row_offset <= data_offset;
+    row_last <= data_last;
+    row_pass_index <= data_pass_index;
   end
 
   // window store
   logic [39:0] row_bytes;
+  logic        head_load;
+  logic        head_clk;
   assign row_bytes = 40'({row_high, row_low} >> {row_offset, 3'b000});
 
   always_ff @(posedge clk) begin
@@ -171,14 +196,39 @@ module ref_window
     end
   end
 
+  assign head_load = move;
+
+  clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    window[0] <= window[1];
+    window_pass_index[0] <= window_pass_index[1];
+  end
+
+  for (genvar r = 0; r < 5; r++) begin : g_window_row
+    logic window_load;
+    logic window_clk;
+
+    assign window_load = row_ready && (row_index == 3'(r));
+
+    clock_gate u_gate_window (
+      .clk         (clk),
+      .enable      (window_load),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      window[1][r*40 +: 40] <= row_bytes;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (move) begin
-      window[0] <= window[1];
-      window_pass_index[0] <= window_pass_index[1];
-    end
-    for (int r = 0; r < 5; r++) begin
-      if (row_ready && row_index == 3'(r)) window[1][r*40 +: 40] <= row_bytes;
-    end
     if (row_ready) begin
       window_pass_index[1] <= row_pass_index;
     end

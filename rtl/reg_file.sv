@@ -41,6 +41,8 @@ module reg_file
   logic        access_write;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
+  logic        access_load;
+  logic        access_clk;
 
   logic [23:0] view_word [VIEW_WORDS];
   logic [5:0]  view_index;
@@ -50,6 +52,10 @@ module reg_file
   logic        config_write;
   logic [31:0] read_value;
   logic [31:0] status;
+  logic        config_load;
+  logic        config_clk;
+  logic        read_load;
+  logic        read_clk;
 
   logic        start_ignored;
   logic        write_ignored;
@@ -62,6 +68,8 @@ module reg_file
   logic [31:0] perf_count;
   logic        perf_open;
   logic        perf_close;
+  logic        perf_load;
+  logic        perf_clk;
 
   sync_2ff #(.WIDTH(1)) u_req_sync (
     .clk (clk),
@@ -103,12 +111,19 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      access_write <= hold_write;
-      access_addr <= hold_addr;
-      access_wdata <= hold_wdata;
-    end
+  assign access_load = capture;
+
+  clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= hold_write;
+    access_addr <= hold_addr;
+    access_wdata <= hold_wdata;
   end
 
   // address decode
@@ -122,13 +137,22 @@ module reg_file
   assign start_accepted = write_access & (access_addr == REG_CTRL) & access_wdata[0] & ~busy;
 
   // configuration
-  always_ff @(posedge clk) begin
+  assign config_load = !rst_n || config_write;
+
+  clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       cfg_iter_halves <= DEFAULT_ITER_HALVES;
       cfg_seed <= DEFAULT_SEED;
       cfg_perturb <= DEFAULT_PERTURB;
       cfg_perf_start <= DEFAULT_PERF_START;
-    end else if (config_write) begin
+    end else begin
       case (access_addr)
         REG_ITER_HALVES: cfg_iter_halves <= access_wdata[7:0];
         REG_SEED: cfg_seed <= access_wdata;
@@ -141,11 +165,24 @@ module reg_file
 
   for (genvar word = 0; word < VIEW_WORDS; word++) begin : g_view
     localparam bit DIAGONAL = (word % 12 == 0) || (word % 12 == 4) || (word % 12 == 8);
+    logic view_load;
+    logic view_clk;
 
-    always_ff @(posedge clk) begin
+    // address fields rather than view_index, to keep its adder off the enable
+    assign view_load = !rst_n || (config_write && view_hit && access_addr[7:6] == 2'(word / 12)
+                                  && access_addr[5:2] == 4'(word % 12));
+
+    clock_gate u_gate_view (
+      .clk         (clk),
+      .enable      (view_load),
+      .test_enable (scan_en),
+      .gated_clk   (view_clk)
+    );
+
+    always_ff @(posedge view_clk) begin
       if (!rst_n)
         view_word[word] <= DIAGONAL ? UNIT_Q16 : 24'd0;
-      else if (config_write && view_hit && view_index == 6'(word))
+      else
         view_word[word] <= access_wdata[23:0];
     end
 
@@ -187,7 +224,17 @@ module reg_file
   assign perf_close = perf_counting & first_pass & issue_pixel_start
                       & ({1'b0, issue_pass_index} == {1'b0, cfg_perf_start} + 10'(PERF_PIXELS));
 
-  always_ff @(posedge clk) begin
+  // perf_close implies perf_counting and is left out to keep its adder off the enable
+  assign perf_load = !rst_n || start_accepted || perf_open || perf_counting;
+
+  clock_gate u_gate_perf (
+    .clk         (clk),
+    .enable      (perf_load),
+    .test_enable (scan_en),
+    .gated_clk   (perf_clk)
+  );
+
+  always_ff @(posedge perf_clk) begin
     if (!rst_n || start_accepted) begin
       perf_counting <= 1'b0;
       perf_ended <= 1'b0;
@@ -198,7 +245,7 @@ module reg_file
     end else if (perf_close) begin
       perf_counting <= 1'b0;
       perf_ended <= 1'b1;
-    end else if (perf_counting) begin
+    end else begin
       if (!first_pass)
         perf_counting <= 1'b0;
       else
@@ -240,11 +287,19 @@ module reg_file
     end
   end
 
+  assign read_load = pending && !access_write;
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // no reset: an acknowledge already in the regclk synchronizer when rst_n
   // falls still returns the data read before the reset
-  always_ff @(posedge clk) begin
-    if (pending && !access_write)
-      rdata_hold <= read_value;
+  always_ff @(posedge read_clk) begin
+    rdata_hold <= read_value;
   end
 
 endmodule

@@ -100,12 +100,23 @@ module result_stream (
   assign pop = res_tvalid & res_tready;
   assign unload_done = pop & res_tlast;
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (inflight && write_ptr == 2'(e)) begin
-        fifo_data[e] <= read_word;
-        fifo_last[e] <= inflight_last;
-      end
+  // queue entries
+  for (genvar e = 0; e < DEPTH; e++) begin : g_fifo
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = inflight && write_ptr == 2'(e);
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data[e] <= read_word;
+      fifo_last[e] <= inflight_last;
     end
   end
 

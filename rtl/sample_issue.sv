@@ -168,25 +168,36 @@ module sample_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step) begin
-      group_pass_index[0] <= group_pass_index[1];
-      group_candidate[0] <= group_candidate[1];
-      group_view[0] <= group_view[1];
-      group_row[0] <= group_row[1];
-      group_hx[0] <= group_hx[1];
-      group_hy[0] <= group_hy[1];
-      group_h0 <= group_h1;
-      group_ref0 <= group_ref1;
-      group_pass_index[1] <= head_pass_index;
-      group_candidate[1] <= head_index;
-      group_view[1] <= next_view;
-      group_row[1] <= next_row;
-      group_hx[1] <= head_hx;
-      group_hy[1] <= head_hy;
-      group_h1 <= head_h;
-      group_ref1 <= win_row;
-    end
+  // group register clock
+  logic group_load;
+  logic group_clk;
+
+  assign group_load = step;
+
+  clock_gate u_gate_group (
+    .clk         (clk),
+    .enable      (group_load),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_pass_index[0] <= group_pass_index[1];
+    group_candidate[0] <= group_candidate[1];
+    group_view[0] <= group_view[1];
+    group_row[0] <= group_row[1];
+    group_hx[0] <= group_hx[1];
+    group_hy[0] <= group_hy[1];
+    group_h0 <= group_h1;
+    group_ref0 <= group_ref1;
+    group_pass_index[1] <= head_pass_index;
+    group_candidate[1] <= head_index;
+    group_view[1] <= next_view;
+    group_row[1] <= next_row;
+    group_hx[1] <= head_hx;
+    group_hy[1] <= head_hy;
+    group_h1 <= head_h;
+    group_ref1 <= win_row;
   end
 
   // window coordinate register

@@ -258,21 +258,32 @@ module source_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c_move && !d_free) begin
-      skid_final <= c_final;
-      skid_list <= c_list;
-      skid_held <= c_held;
-      skid_lane_valid <= coord_valid;
-      skid_in_tile <= c_in_tile;
-      for (int l = 0; l < LANES; l++) begin
-        skid_ui[l] <= coord_u[l*11 + 4 +: 7];
-        skid_fx[l] <= coord_u[l*11 +: 4];
-        skid_vi[l] <= coord_v[l*10 + 4 +: 6];
-        skid_fy[l] <= coord_v[l*10 +: 4];
-        skid_ref[l] <= coord_ref[l*8 +: 8];
-        skid_tag[l] <= coord_tag[l*19 +: 19];
-      end
+  // skid buffer clock
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = c_move && !d_free;
+
+  clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_final <= c_final;
+    skid_list <= c_list;
+    skid_held <= c_held;
+    skid_lane_valid <= coord_valid;
+    skid_in_tile <= c_in_tile;
+    for (int l = 0; l < LANES; l++) begin
+      skid_ui[l] <= coord_u[l*11 + 4 +: 7];
+      skid_fx[l] <= coord_u[l*11 +: 4];
+      skid_vi[l] <= coord_v[l*10 + 4 +: 6];
+      skid_fy[l] <= coord_v[l*10 +: 4];
+      skid_ref[l] <= coord_ref[l*8 +: 8];
+      skid_tag[l] <= coord_tag[l*19 +: 19];
     end
   end
 
@@ -380,13 +391,28 @@ module source_fetch
   always_ff @(posedge clk) begin
     m_addr <= e_addr;
     for (int m = 0; m < 6; m++) begin
-      if (m_en[m]) begin
-        read_data[m] <= src_rd_data[m*128 +: 128];
-        arrive_addr[m] <= m_addr[m];
-      end
       if (d_new_2) begin
         held_data[m] <= read_data[m];
       end
+    end
+  end
+
+  for (genvar m = 0; m < 6; m++) begin : g_read_data
+    logic read_load;
+    logic read_clk;
+
+    assign read_load = m_en[m];
+
+    clock_gate u_gate_read (
+      .clk         (clk),
+      .enable      (read_load),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_data[m] <= src_rd_data[m*128 +: 128];
+      arrive_addr[m] <= m_addr[m];
     end
   end
 

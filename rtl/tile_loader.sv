@@ -3,7 +3,6 @@ module tile_loader
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         load_start,
   input  logic [127:0] tile_tdata,
   input  logic         tile_tvalid,
