@@ -502,25 +502,35 @@ Register clock gating
 
 Register banks that load in few cycles have their clock gated. A bank is a set
 of flip-flops that load under one enable. Each gated bank gets a
-``clock_gate`` wrapper of its own, whose enable is the bank's whole load
-condition, its synchronous reset included. The flip-flops behind the gate load
-on every gated edge, so their enable multiplexers are removed. The test enable of
-every gate is ``scan_en``, so every flip-flop is clocked in ``shift`` mode.
+``clock_gate`` wrapper of its own, whose enable is exactly the bank's load
+condition, its synchronous reset included: it adds no condition and leaves none
+out, so every flip-flop holds the same value in every cycle as with a free
+clock. The flip-flops behind the gate load on every gated edge, so the hold arm
+of their enable multiplexers is removed. A register that takes one of several
+values (a reset value, or a choice by address) keeps that choice. The test
+enable of every gate is ``scan_en``, so every flip-flop is clocked in ``shift``
+mode.
 
 The rules for a bank are:
 
 - A bank of fewer than 16 flip-flops keeps its multiplexer and the free clock.
 - The enable is formed from registered signals (valid, load, stall, pointers)
-  in a few gate levels. The gate is clocked ahead of its flip-flops by its own
-  subtree's insertion delay, so a bank whose enable would come from a long path
-  keeps its multiplexer.
+  in a few gate levels. A bank whose enable would come from a long path, such
+  as a datapath compare, keeps its multiplexer.
 - The gate opens on every load condition of the bank. A gate that opened only on
   writes would leave the read-data register unknown on the first read and lose
   ``PERF_CYCLES``.
 - The ``regclk`` domain, the synchronizers and the reset synchronizers keep a
-  free clock. So do banks that load in most cycles (the sample lanes, which
-  advance in 96% of cycles, the fetch stage and the held source words).
+  free clock. So do the registers on port paths, which must be clocked within
+  30 ps of the mean arrival, and banks that load in most cycles (the sample
+  lanes, which advance in 96% of cycles, the fetch stage, the held source words
+  and ``RUN_CYCLES``).
 - Memory clock gates stay as they are, one per memory wrapper.
+
+The tree builder balances each gate's subtree against the free branches, so a
+gate is clocked ahead of its flip-flops by its subtree's delay (two or three
+buffer levels). That delay comes off the enable's cycle, and the clock gating
+checks at the gate's enable pin time it at SS and FF.
 
 The gated banks are listed below, with the share of clk cycles in which each
 loaded in a run of the workload on release 1.0 (run gating-1). A row with
@@ -540,13 +550,19 @@ several banks (an array) gives the sum of their flip-flops.
      - 81
      - 1,944
      - 0.8%
-     - result of the entry's multiplier lane for that slot and entry
+     - multiplier result for that slot and entry
    * -
-     - ``slot_*`` labels, ``build_plane``
-     - 4
-     - 121
-     - 0.8% to 2.4%
-     - ``take`` to that slot
+     - slot labels
+     - 3
+     - 69
+     - 0.8%
+     - ``take`` into that slot
+   * -
+     - ``build_plane``
+     - 1
+     - 52
+     - 2.4%
+     - ``take``
    * - ``u_candidate_select``
      - ``plane_queue`` entries
      - 16
@@ -560,23 +576,41 @@ several banks (an array) gives the sum of their flip-flops.
      - 0.1%
      - ``pixel_push`` at that write pointer
    * -
-     - cost stage, best, result, write-back
-     - 5
-     - 424
-     - 0.2% to 2.4%
-     - the stage's valid
+     - cost stage
+     - 1
+     - 95
+     - 2.4%
+     - ``cost_valid``
+   * -
+     - ``result``
+     - 1
+     - 65
+     - 0.4%
+     - last candidate's cost
+   * -
+     - write-back address and data
+     - 1
+     - 136
+     - 0.4%
+     - ``result_valid``
+   * -
+     - ``held``
+     - 1
+     - 64
+     - 0.2%
+     - ``result_valid`` on an even word
    * - ``u_candidate_gen``
-     - candidate buffers (``buf_*``), ``delta_*``
+     - ``buf_*`` entries, ``delta_*``
      - 17
      - 968
      - 0.2% to 1%
-     - the buffer entry's load
+     - capture or perturbation into that entry and plane
    * - ``u_source_fetch``
      - ``read_data``, ``arrive_addr`` per memory
      - 6
      - 816
      - 12.7%
-     - that memory's read enable, one cycle late
+     - that memory's ``m_en``
    * -
      - skid buffer
      - 1
@@ -584,35 +618,29 @@ several banks (an array) gives the sum of their flip-flops.
      - 4.0%
      - ``c_move`` while the fetch stage is full
    * - ``u_ref_window``
-     - ``window`` rows, row registers, ``low_word``
+     - ``window`` rows, row and low words
      - 8
-     - 567
+     - 617
      - 0.4% to 1.7%
-     - row load and fetch
+     - window move, row ready, data word
    * - ``u_sample_issue``
      - ``group_*``
      - 1
      - 566
      - 37%
-     - ``form``
+     - ``step``
    * - ``u_ncc_accum``
-     - ``acc_*``, ``sum_*``
+     - ``acc_*`` per view, ``sum_*``
      - 4
      - 370
      - 7% to 37%
-     - hit of that view, last sample
+     - hit of that view, last sample of any view
    * - ``u_result_stream``
      - ``fifo_*`` entries
      - 3
      - 195
      - 0.2%
      - write to that entry
-   * - ``u_tile_loader``
-     - ``beat_data``, ``write_addr``
-     - 1
-     - 136
-     - 1.7%
-     - ``take``
    * - ``u_reg_file``
      - view constants
      - 36
@@ -638,23 +666,32 @@ several banks (an array) gives the sum of their flip-flops.
      - under 0.1%
      - every read
    * -
-     - ``PERF_CYCLES`` counter
+     - ``PERF_CYCLES`` and its flags
      - 1
-     - 32
+     - 34
      - 42%
-     - reset, start, open, and each count step
+     - reset, start, window open, and every cycle while counting
+
+In all, 189 gates serve 8,262 flip-flops. In the configuration bank each
+register keeps its choice by address, so a write loads only the register
+addressed. The best-cost registers of ``u_candidate_select`` keep their
+multiplexer, because their enable is a 12-bit compare of a cost that is chosen
+in the same cycle. The tile loader's beat registers keep theirs, because they
+sit on the tile stream's port paths and take their load from ``tile_tvalid``.
 
 The register file's banks load under a synchronous reset, which the analysis
 run does not turn into gates, so their shares are counted from the same run's
 toggles: 40 register writes and a few reads in 129,348 clk cycles, and 54,684
-steps of ``PERF_CYCLES``. ``RUN_CYCLES`` steps in 98% of the run's cycles and
-keeps a free clock. With about
-2.2 fF of clock pin for each gate, the 190 or so gates cost about 0.5 mW at TT
-against an estimated 14 mW that the banks save (flip-flop clock pins of 1.37 uW
-each and their leaf nets), which would bring the workload's power from 44.07 mW
-(release 1.0, TT) to about 30 mW. The estimate rests on the analysis netlist and
-on release 1.0's figures for a flip-flop and a leaf, so the layout's own power
-run decides.
+steps of ``PERF_CYCLES``.
+
+The saving is estimated at TT on the workload from two figures of release 1.0's
+sign-off power report: 1.37 uW for a flip-flop whose data does not move, which
+is its clock pin, and an average of 0.59 uW of clock tree for each flip-flop, of
+which 0.40 uW is taken as the leaf net and leaf buffer that a gate stops. The
+banks' flip-flops then save 10.7 mW at their clock pins and about 3.1 mW in the
+leaves. A gate costs its clock pin (2.2 fF, 1.2 uW) and about 1.2 uW inside, so
+the 189 gates take 0.46 mW back. The estimate is 44.07 - 13.3 = 30.8 mW, before
+any growth of the tree above the gates. The layout's own power run decides.
 
 Register port
 -------------
