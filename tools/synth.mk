@@ -57,3 +57,37 @@ eqcheck-synth: $(SYNTH_NETLIST)
 # the stitched netlist of the layout flow against the RTL
 equivalence: place
 	$(call eqcheck_run,place,$(PLACE_NETLIST))
+
+# Register clock gating against the ungated RTL, unit by unit. The reference is
+# the word-level design of each unit at GATING_BASE, and the candidate is the
+# unit's netlist from the current RTL, with every clock gate read as the enable
+# of its flip-flops.
+GATING_BASE ?= 7a785ae
+GATING_UNITS ?= reg_file homography_setup candidate_select candidate_gen source_fetch ref_window \
+  sample_issue ncc_accum result_stream
+GATING_EQ_DIR ?= build/analysis/gating_equivalence
+GATING_EQ_LIB_FILES = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*))
+GATING_EQ_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(GATING_EQ_LIB_FILES),'$(lib)'))
+
+.PHONY: equivalence-gating $(addprefix equivalence-gating-,$(GATING_UNITS))
+equivalence-gating: $(addprefix equivalence-gating-,$(GATING_UNITS))
+	@cd $(GATING_EQ_DIR) && for unit in $(GATING_UNITS); do grep -H Verdict $$unit/eqcheck.out; done
+
+$(addprefix equivalence-gating-,$(GATING_UNITS)): equivalence-gating-%: $(RTL_FILES) tools/eqcheck/unit_words.tcl
+	rm -rf $(GATING_EQ_DIR)/$*
+	mkdir -p $(GATING_EQ_DIR)/$*/base $(GATING_EQ_DIR)/$*/in
+	git archive $(GATING_BASE) rtl | tar -x -C $(GATING_EQ_DIR)/$*/base
+	cd $(GATING_EQ_DIR)/$*/base && $(GATESYN) $(CURDIR)/tools/eqcheck/unit_words.tcl ../golden $* 2 \
+	  $(RTL_FILES) > ../golden.log 2>&1 || { tail -20 ../golden.log; exit 1; }
+	$(GATESYN) tools/eqcheck/unit_words.tcl $(GATING_EQ_DIR)/$*/candidate $* 2 $(RTL_FILES) \
+	  > $(GATING_EQ_DIR)/$*/candidate.log 2>&1 || { tail -20 $(GATING_EQ_DIR)/$*/candidate.log; exit 1; }
+	cp $(GATING_EQ_DIR)/$*/golden/words.v $(GATING_EQ_DIR)/$*/in/golden.v
+	cp $(GATING_EQ_DIR)/$*/candidate/$*.v $(GATING_EQ_DIR)/$*/in/candidate.v
+	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	  echo "verilog_design1_top: $*"; echo "verilog_design2_top: $*"; \
+	  echo "registers: paired"; echo "coarse_cells: words"; echo "clock: [clk]"; \
+	  echo "clock_gates: as_enables"; echo "control_rule: off"; echo "constants: {scan_en: 0}"; \
+	  echo "liberty_files: [$(GATING_EQ_LIBS)]"; echo "report_json: report.json"; echo "log_file: eqcheck.log"; \
+	  echo "threads: 2"; echo "budget_wall_s: $(EQCHECK_WALL)"; } > $(GATING_EQ_DIR)/$*/job
+	cd "$$(realpath $(GATING_EQ_DIR)/$*)" && $(EQCHECK) --config job > eqcheck.out 2>&1; \
+	  status=$$?; grep Verdict eqcheck.out; exit $$status
