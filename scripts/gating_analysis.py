@@ -20,25 +20,20 @@ VDD = 0.7
 FREQUENCY_GHZ = 1.125
 MIN_BANK = 16
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(\s*$")
-PIN = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)")
+KEYWORDS = ("module", "input", "output", "wire", "assign", "endmodule", "inout")
 
 
 def read_netlist(path):
+    """Instances as (cell, name, {pin: net}), whatever the line breaks."""
     cells = []
-    current = None
-    for line in open(path):
-        if current is None:
-            match = INSTANCE.match(line)
-            if match and match.group(1) not in ("module", "input", "output", "wire"):
-                current = (match.group(1), match.group(2).lstrip("\\"), {})
+    for statement in open(path).read().split(";"):
+        match = STATEMENT.match(statement)
+        if not match or match.group(1) in KEYWORDS:
             continue
-        match = PIN.match(line)
-        if match:
-            current[2][match.group(1)] = match.group(2).strip().lstrip("\\").strip()
-        elif line.strip().startswith(");"):
-            cells.append(current)
-            current = None
+        pins = {pin: net.strip().lstrip("\\").strip() for pin, net in PIN.findall(match.group(3))}
+        cells.append((match.group(1), match.group(2).lstrip("\\"), pins))
     return cells
 
 
