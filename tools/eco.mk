@@ -5,9 +5,16 @@ VT_MIX_DEF ?= $(PNR_DIR)/10_vt.def
 VT_MIX_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
+# parasitics of the routed layout by OpenROAD, as sign-off extracts them
+$(PNR_DIR)/9_final.spef: $(PNR_DIR)/9_final.def flow/views.tcl
+	SCAN_EN_FREE=0 VIEWS_STEP=parasitics VIEWS_SOURCE=$(abspath $(PNR_DIR)/9_final) VIEWS_DIR=$(abspath $(PNR_DIR)) \
+	  VIEWS_SPEF=$(abspath $@) $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) \
+	  -log $(PNR_DIR)/9_final_spef.log flow/views.tcl
+
 # A mix outside its limits deletes the DEF, so that the next make runs the ECO again.
-$(PNR_DIR)/10_vt.def: $(PNR_DIR)/9_final.def flow/libraries.tcl flow/eco_vt.tcl scripts/vt_mix.tcl
-	$(PNR_RUN) -log $(PNR_DIR)/10_vt.log flow/eco_vt.tcl
+$(PNR_DIR)/10_vt.def: $(PNR_DIR)/9_final.def $(PNR_DIR)/9_final.spef flow/libraries.tcl flow/eco_vt.tcl \
+    scripts/vt_mix.tcl
+	ECO_SPEF=$(abspath $(PNR_DIR)/9_final.spef) $(PNR_RUN) -log $(PNR_DIR)/10_vt.log flow/eco_vt.tcl
 	tclsh scripts/vt_mix.tcl $@ $(VT_MIX_LEFS) > $(PNR_DIR)/10_vt_mix.rpt \
 	  || { cat $(PNR_DIR)/10_vt_mix.rpt; rm -f $@; exit 1; }
 	cat $(PNR_DIR)/10_vt_mix.rpt
