@@ -35,7 +35,7 @@ FINAL_NETLIST ?= $(PNR_DIR)/9_final.v
 SIGNOFF_RUN ?= $(SIGNOFF_DIR)/mvs_engine
 OWN_CHECKS := scan-shift reset-x check-floorplan-final memory-power
 
-.PHONY: check-floorplan-final memory-power own-checks clock-table slack-table pictures
+.PHONY: check-floorplan-final memory-power own-checks gating-slack clock-table slack-table pictures
 
 check-floorplan-final:
 	CHECK_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
@@ -51,6 +51,17 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL ($${failed# })"; exit 1; fi; \
 	echo "own checks: PASS"
+
+# worst slack of the clock gating checks by class, on OpenROAD's extraction
+GATING_SPEF ?= $(PNR_DIR)/9_final.spef
+gating-slack:
+	@for corner in SS FF; do \
+	  GATING_CORNER=$$corner GATING_NETLIST=$(FINAL_NETLIST) GATING_SPEF=$(GATING_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(STA) -no_splash -exit scripts/gating_slack.tcl > $(PNR_DIR)/gating_slack_$$corner.log 2>&1; \
+	  grep '^gating slack' $(PNR_DIR)/gating_slack_$$corner.log; \
+	  grep -q 'FAIL' $(PNR_DIR)/gating_slack_$$corner.log && exit 1; \
+	  test $$(grep -c '^gating slack' $(PNR_DIR)/gating_slack_$$corner.log) -eq 2 || exit 1; \
+	done
 
 clock-table:
 	$(PYTHON) scripts/clock_latency.py $(SIGNOFF_RUN)
@@ -88,5 +99,6 @@ ci:
 	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 	$(MAKE) place
 	$(MAKE) equivalence
+	$(MAKE) equivalence-gating
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
