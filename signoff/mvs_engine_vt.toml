@@ -85,9 +85,16 @@ workload = "test=workload"
 sources.VDD = [["M9", 27.420, 25.000], ["M9", 76.020, 25.000], ["M9", 124.620, 25.000], ["M9", 173.220, 25.000], ["M9", 227.220, 25.000], ["M9", 27.420, 75.000], ["M9", 76.020, 75.000], ["M9", 124.620, 75.000], ["M9", 173.220, 75.000], ["M9", 227.220, 75.000], ["M9", 27.420, 125.000], ["M9", 76.020, 125.000], ["M9", 124.620, 125.000], ["M9", 173.220, 125.000], ["M9", 227.220, 125.000]]
 sources.VSS = [["M9", 51.720, 50.000], ["M9", 100.320, 50.000], ["M9", 148.920, 50.000], ["M9", 197.520, 50.000], ["M9", 251.520, 50.000], ["M9", 51.720, 100.000], ["M9", 100.320, 100.000], ["M9", 148.920, 100.000], ["M9", 197.520, 100.000], ["M9", 251.520, 100.000], ["M9", 51.720, 150.000], ["M9", 100.320, 150.000], ["M9", 148.920, 150.000], ["M9", 197.520, 150.000], ["M9", 251.520, 150.000]]
 
-# In the power check of the start layout, leakage at the typical corner was
-# 1.243 mW, 1.160 mW of it in the memories and 0.083 mW in the cells. The bound
-# asks the swaps to take off at least a third of the cells' share.
+# Register clock gating brings the workload's power at TT to at most 35 mW,
+# about 20% under release 1.0's 43.68 mW after its ECO.
+[[goal]]
+figure = "power_mw"
+max = 35.0
+
+# In the power check of the start layout (layout-5), leakage at the typical
+# corner was 1.245 mW, 1.160 mW of it in the memories and 0.085 mW in the cells.
+# The bound, kept from release 1.0, asks the swaps to take off over a third of
+# the cells' share.
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.215
