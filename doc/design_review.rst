@@ -146,3 +146,100 @@ column names the test or run that covers it.
        and firmware repeats it.
      - bench run ``clk_reset``: in that window either outcome is accepted, and
        the repeated write is checked
+
+Register clock gating
+---------------------
+
+The gating plan (specification, Register clock gating) changes the clock
+architecture, so it was reviewed in the same way before the RTL changed, against
+the requirements and the specification alone. G1 was known from the start; G2
+to G9 came from the review. The plan and the RTL carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A gate on ``rdata_hold`` that opens only on writes, or one on
+       ``PERF_CYCLES`` that opens only at the start, leaves the first read
+       unknown and the count at 0, so ``pixel_cycles`` is lost.
+     - high
+     - Every read opens the read-data gate, and the clear at reset or start,
+       the window's opening and every counting cycle open the counter's gate.
+     - bench run ``workload`` (reads ``PERF_CYCLES`` and checks every read for
+       X); ``make equivalence-gating`` on ``reg_file``; a copy without the
+       counting term failed ``edges``, and one whose read gate also opened on
+       writes was found not equivalent (layout-5)
+   * - G2
+     - Nothing in the plan clocked a gate ahead of its bank. As a plain sink at
+       leaf level, each gated bank would be clocked 80 to 120 ps after the free
+       registers, so shift paths from free into gated registers miss hold and
+       gated-to-free paths lose that much setup.
+     - high
+     - The tree builder balances every gate's subtree against the free
+       branches and reaches the gates about 160 ps before the registers; the
+       plan states this and the clock gating checks time the enables.
+     - layout-5: sign-off ``clocks`` and ``slack`` in both modes at every
+       corner; clock latency and skew by corner in the record
+   * - G3
+     - The plan named ``form`` as the enable of the ``group_*`` registers,
+       which load on ``step``. After ``pass_start`` the groups would never
+       load.
+     - high
+     - The enable is ``step``.
+     - ``make equivalence-gating`` on ``sample_issue``; bench, 13 runs
+   * - G4
+     - One gate for ``SEED``, ``PERTURB``, ``ITER_HALVES`` and ``PERF_START``
+       with the multiplexers removed would load all four on any configuration
+       write, so writing ``SEED`` would set ``PERF_START`` to 330 and
+       ``PERF_CYCLES`` would stay 0.
+     - high
+     - Each register keeps its choice by address inside the gated bank, so
+       only the register addressed loads.
+     - ``make equivalence-gating`` on ``reg_file``; bench run ``workload``
+       (``PERF_CYCLES`` equal to the prediction)
+   * - G5
+     - The plan gated the best-cost registers on the stage's valid, while they
+       load on ``cost_valid_q && better``; the winner written would be the
+       better of the last two candidates. ``better`` is a 12-bit compare of a
+       cost chosen in the same cycle, too deep for an enable.
+     - high
+     - The best-cost registers keep their multiplexer. The rule now says that
+       the enable is exactly the load condition.
+     - ``make equivalence-gating`` on ``candidate_select``; bench runs, bit-exact
+       against the model
+   * - G6
+     - An equivalence proof of the netlist against the new RTL passes wrong
+       enables, since the netlist implements them faithfully.
+     - medium
+     - Each gated unit is proved register by register equal to the ungated
+       RTL, with each gate read as the enable of its flip-flops.
+     - ``make equivalence-gating``: nine units equivalent (layout-5)
+   * - G7
+     - The power estimate did not reproduce from the table: the flip-flops'
+       clock pins give 10.9 mW, and the rest rested on an unstated leaf figure.
+     - low
+     - The specification gives the basis of each term (10.7 mW at the pins,
+       3.1 mW in the leaves, 0.46 mW for the gates).
+     - sign-off power on the workload at TT (layout-5, vt-2)
+   * - G8
+     - The tile loader's enable comes from ``tile_tvalid``, a port, and its beat
+       registers sit on port paths that must be clocked within 30 ps of the
+       mean arrival.
+     - low
+     - The tile loader keeps its free clock and multiplexers.
+     - sign-off ``clocks`` (registers on port paths) in layout-5
+   * - G9
+     - The capture registers of the register file load from signals held on
+       regclk, and with the multiplexer gone the crossing is qualified only
+       through the gate.
+     - low
+     - The gate opens on ``capture``, which is formed from the synchronized
+       request, so the qualification is unchanged and the data is still held
+       stable while it is sampled.
+     - sign-off ``crossings`` in layout-5
