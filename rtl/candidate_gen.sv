@@ -94,12 +94,12 @@ module candidate_gen
   logic        fill_ptr;
   logic        emit_ptr;
   logic [2:0]  emit_index;
-  logic [51:0] buf_plane [2][CANDIDATES];
-  logic [63:0] buf_partner [2];
-  logic        buf_halo [2];
-  logic [4:0]  buf_hx [2];
-  logic [4:0]  buf_hy [2];
-  logic [8:0]  buf_index [2];
+  logic [1:0][CANDIDATES-1:0][51:0] buf_plane;
+  logic [1:0][63:0] buf_partner;
+  logic [1:0]  buf_halo;
+  logic [1:0][4:0] buf_hx;
+  logic [1:0][4:0] buf_hy;
+  logic [1:0][8:0] buf_index;
   logic        take;
 
   assign job_start = pass_active & ~job_active & ~full[fill_ptr];

@@ -33,16 +33,16 @@ module candidate_select
   localparam logic [8:0] LAST_PIXEL = 9'(PASS_PIXELS - 1);
 
   // plane queue, candidate order
-  logic [51:0] plane_queue [PLANE_DEPTH];
+  logic [PLANE_DEPTH-1:0][51:0] plane_queue;
   logic [3:0]  plane_write_ptr;
   logic [3:0]  plane_read_ptr;
   logic [4:0]  plane_count;
 
   // pixel queue, filled at the last candidate of a pixel
-  logic [4:1]  pixel_hx [PIXEL_DEPTH];
-  logic [4:0]  pixel_hy [PIXEL_DEPTH];
-  logic [63:0] pixel_partner [PIXEL_DEPTH];
-  logic        pixel_halo [PIXEL_DEPTH];
+  logic [PIXEL_DEPTH-1:0][4:1]  pixel_hx;
+  logic [PIXEL_DEPTH-1:0][4:0]  pixel_hy;
+  logic [PIXEL_DEPTH-1:0][63:0] pixel_partner;
+  logic [PIXEL_DEPTH-1:0]       pixel_halo;
   logic [1:0]  pixel_write_ptr;
   logic [1:0]  pixel_read_ptr;
   logic [2:0]  pixel_count;

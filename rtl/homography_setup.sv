@@ -30,12 +30,12 @@ module homography_setup
   // three sets: the head, the next one and the one being built
   logic [2:0]   slot_busy;
   logic [2:0]   slot_done;
-  logic [647:0] slot_h [3];
-  logic [8:0]   slot_pass_index [3];
-  logic [4:0]   slot_hx [3];
-  logic [4:0]   slot_hy [3];
-  logic [2:0]   slot_index [3];
-  logic         slot_last [3];
+  logic [2:0][647:0] slot_h;
+  logic [2:0][8:0] slot_pass_index;
+  logic [2:0][4:0] slot_hx;
+  logic [2:0][4:0] slot_hy;
+  logic [2:0][2:0] slot_index;
+  logic [2:0]   slot_last;
   logic [1:0]   write_slot;
   logic [1:0]   read_slot;
   logic         write_busy;

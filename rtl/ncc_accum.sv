@@ -122,11 +122,11 @@ module ncc_accum
   assign accum_arrive = bundle_valid;
 
   // accumulate per view
-  logic [12:0] acc_r [3];
-  logic [12:0] acc_s [3];
-  logic [20:0] acc_rr [3];
-  logic [20:0] acc_ss [3];
-  logic [20:0] acc_rs [3];
+  logic [2:0][12:0] acc_r;
+  logic [2:0][12:0] acc_s;
+  logic [2:0][20:0] acc_rr;
+  logic [2:0][20:0] acc_ss;
+  logic [2:0][20:0] acc_rs;
   logic [12:0] new_r [3];
   logic [12:0] new_s [3];
   logic [20:0] new_rr [3];

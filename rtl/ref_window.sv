@@ -29,7 +29,7 @@ module ref_window
   endfunction
 
   // two live windows: the head and the one behind it
-  logic [199:0] window [2];
+  logic [1:0][199:0] window;
   logic [1:0]   window_valid;
   logic [8:0]   window_pass_index [2];
   logic         move;

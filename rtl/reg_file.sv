@@ -44,7 +44,7 @@ module reg_file
   logic        access_load;
   logic        access_clk;
 
-  logic [23:0] view_word [VIEW_WORDS];
+  logic [VIEW_WORDS-1:0][23:0] view_word;
   logic [5:0]  view_index;
   logic        view_hit;
   logic        config_hit;

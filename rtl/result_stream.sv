@@ -30,7 +30,7 @@ module result_stream (
   logic        inflight_last;
   logic [63:0] read_word;
 
-  logic [63:0] fifo_data [DEPTH];
+  logic [DEPTH-1:0][63:0] fifo_data;
   logic [DEPTH-1:0] fifo_last;
   logic [1:0]  write_ptr;
   logic [1:0]  read_ptr;

@@ -365,8 +365,8 @@ module source_fetch
   logic [5:0]   m_en;
   logic [7:0]   m_addr [6];
   logic [5:0]   arrive;
-  logic [7:0]   arrive_addr [6];
-  logic [127:0] read_data [6];
+  logic [5:0][7:0] arrive_addr;
+  logic [5:0][127:0] read_data;
   logic [127:0] held_data [6];
   logic         d_new_1;
   logic         d_new_2;
