@@ -21,12 +21,12 @@ set start_setup [sta::worst_slack -max]
 set start_hold [sta::worst_slack -min]
 set start_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
-# The parasitics come from OpenROAD's extraction, as sign-off's do; on layout-5
-# the worst setup read here was 1.2 ps under sign-off's and hold agreed within
-# 0.1 ps. The router's own extraction had read the worst path up to 7 ps over
-# sign-off's. The swaps still leave 12 ps in hand, which covers the timers'
-# differences on paths other than the worst. With SCAN_EN_FREE the scan paths
-# are timed too, at the functional period.
+# The parasitics come from OpenROAD's extraction, as sign-off's do. The worst
+# setup read here was 1.2 ps under sign-off's on layout-5 and 3.6 ps over it on
+# layout-6, where the router's own extraction had read up to 7 ps over. The swaps
+# leave 12 ps in hand to cover that; on layout-6 this margin kept about 2 uW of
+# leakage at TT against a margin of 2 ps. With SCAN_EN_FREE the scan paths are
+# timed too, at the functional period.
 set setup_margin 12.0
 set hold_margin 5.0
 
