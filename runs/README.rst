@@ -120,6 +120,36 @@ The records below the table give the reports, the diagnosis and the fix.
      - 0
      - 82,039 placed
      - 12,495 (sign-off)
+   * - gating-1
+     - 2
+     - synthesis of release 1.0 with every enable gated, workload run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 61,326 (analysis only)
+     - 
+   * - layout-5
+     - 2
+     - GDS, partial sign-off (power, clocks, slack, electrical), then a whole run that failed rtl
+     - +30.6 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 
+     - 0
+     - 62,247 synthesized
+     - 
+   * - layout-6
+     - 2
+     - clean rebuild to GDS, whole sign-off, SIGNOFF PASS
+     - +15.9 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 
+     - 0
+     - 62,284 synthesized, 73,385 placed
+     - 11,681 (sign-off)
 
 Records
 -------
@@ -140,3 +170,10 @@ Records
 * ``own-checks.rst``: the own checks and the bad inputs that each failed on
 * ``vt-1.rst``: the threshold-voltage ECO and its sign-off (``signoff.csv`` holds
   the figures of both runs)
+* ``gating-1.rst``: the register banks of release 1.0, their load shares on the
+  workload and the choice of banks to gate
+* ``layout-5.rst``: the first layout with register clock gating, its power and
+  the rtl check that led to packed arrays
+* ``layout-6.rst``: the gated design's SIGNOFF PASS, clock tree, gating checks
+  and hold buffers
+* ``mutants-2.rst``: the mutants on the gated RTL and the three survivors
