@@ -369,7 +369,15 @@ Test
      - ``mvs_engine.shift.sdc``
 
 In shift mode both resets are held inactive inside the engine and every clock
-gate is enabled through its test input. Every flip-flop except the synchronizer
+gate is enabled through its test input. That includes the 189 register gates of
+release 1.1, so every flip-flop behind a gate is clocked on every shift edge.
+The gate's latch samples ``scan_en`` together with its enable while ``clk`` is
+low, so ``scan_en`` must be stable from before the falling edge that precedes
+the first shift edge, as its input delay in the shift constraints gives. In a
+capture cycle (``scan_en`` low) each register gate opens only where its enable,
+formed from the flip-flops' shifted-in state, is true, so a pattern generator
+must model the gates as enables of their banks; the enables are listed in the
+specification (Register clock gating). Every flip-flop except the synchronizer
 stages is on one of eight chains, between ``scan_in[i]`` and ``scan_out[i]``, in
 the order of placement. The scan flip-flops of the library have only an
 inverted output, so each stage inverts, and a chain of odd length inverts from

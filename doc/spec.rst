@@ -810,16 +810,21 @@ Cells by unit
 ~~~~~~~~~~~~~
 
 The requirements estimate 50,000 placed cells. The lane count moves the size
-most, and two lanes, the fewest allowed, give 74,971 synthesized cells and
-82,039 placed cells without fill and taps (sign-off run on layout-4). The table shows
-what each cell serves. ``scripts/unit_cells.py`` gives registers, memories and
-clock gates to their unit by instance path. Gates lose their unit in flat
-synthesis, so each is given to the units whose registers, memories or outputs
-its fan-out reaches, shared equally where it reaches several, so the totals
-differ from whole counts by rounding. The memories' own area (11,938 um2) is left
-out.
+most, and two lanes, the fewest allowed, give 62,284 synthesized cells and
+73,393 placed cells without fill and taps (layout-6, release 1.1). Release 1.0,
+before register clock gating, had 74,971 and 82,039: the gated banks lost their
+hold multiplexers, which frees 1,151 um2 of the synthesized logic (10,789 to
+9,637 um2) and 1,044 um2 of the units' routed area. The outline is unchanged,
+so utilization fell from 56.4% to 54%.
 
-.. list-table:: Cells by unit, synthesized netlist and routed layout-4
+The table shows what each cell serves. ``scripts/unit_cells.py`` gives
+registers, memories and clock gates to their unit by instance path. Gates lose
+their unit in flat synthesis, so each is given to the units whose registers,
+memories or outputs its fan-out reaches, shared equally where it reaches
+several, so the totals differ from whole counts by rounding. The memories' own
+area (11,938 um2) is left out.
+
+.. list-table:: Cells by unit, synthesized netlist and routed layout-6
    :header-rows: 1
 
    * - Unit
@@ -829,95 +834,95 @@ out.
      - Cells, routed
      - Area, routed (um2)
    * - ``u_tile_loader``
-     - 415
+     - 416
      - 166
-     - 74.0
-     - 418
+     - 74.2
+     - 408
      - 86.4
    * - ``u_ref_window``
-     - 1,950
+     - 1,253
      - 622
-     - 306.5
-     - 1,936
-     - 350.9
+     - 231.7
+     - 1,253
+     - 277.3
    * - ``u_candidate_gen``
-     - 4,198
+     - 2,485
      - 1,050
-     - 606.9
-     - 4,134
-     - 677.0
+     - 463.5
+     - 2,473
+     - 539.4
    * - ``u_homography_setup``
-     - 10,308
+     - 6,762
      - 2,531
-     - 1,552.6
-     - 10,172
-     - 1,730.7
+     - 1,234.5
+     - 6,736
+     - 1,426.4
    * - ``u_sample_issue``
-     - 3,073
+     - 2,506
      - 662
-     - 468.6
-     - 2,972
-     - 507.9
+     - 398.2
+     - 2,490
+     - 444.7
    * - ``u_source_fetch``
-     - 10,403
+     - 7,838
      - 2,567
-     - 1,547.6
-     - 10,262
-     - 1,716.9
+     - 1,382.4
+     - 7,819
+     - 1,569.1
    * - sample lane 0
-     - 12,438
+     - 12,771
      - 1,500
-     - 1,673.4
-     - 12,198
-     - 1,761.9
+     - 1,691.1
+     - 12,683
+     - 1,799.2
    * - sample lane 1
-     - 12,509
-     - 1,500
-     - 1,677.2
-     - 12,216
-     - 1,758.8
+     - 12,836
+     - 1,501
+     - 1,691.9
+     - 12,747
+     - 1,798.7
    * - ``u_ncc_accum``
-     - 3,224
+     - 2,967
      - 553
-     - 440.5
-     - 3,207
-     - 478.4
+     - 403.2
+     - 2,964
+     - 442.8
    * - ``u_ncc_score``
-     - 5,061
+     - 4,967
      - 728
-     - 693.7
-     - 5,013
-     - 746.5
+     - 688.8
+     - 4,941
+     - 744.3
    * - ``u_candidate_select``
-     - 5,671
+     - 3,209
      - 1,578
-     - 880.7
-     - 5,624
-     - 991.5
+     - 659.1
+     - 3,205
+     - 774.8
    * - ``u_result_stream``
-     - 1,016
+     - 700
      - 282
-     - 155.0
-     - 1,012
-     - 176.2
+     - 129.5
+     - 699
+     - 150.5
    * - ``u_reg_file``
-     - 3,454
+     - 2,316
      - 1,091
-     - 585.7
-     - 3,362
-     - 658.2
+     - 457.8
+     - 2,316
+     - 534.2
    * - ``u_reg_port``
-     - 288
+     - 292
      - 89
-     - 41.6
-     - 286
+     - 41.8
+     - 289
      - 47.9
    * - ``u_sequencer``
-     - 107
+     - 94
      - 17
-     - 13.0
-     - 104
-     - 14.1
+     - 12.5
+     - 93
+     - 13.8
    * - reset synchronizers
      - 6
      - 4
@@ -925,63 +930,60 @@ out.
      - 9
      - 1.7
    * - source memories, logic at the pins
-     - 174
+     - 180
      - 0
-     - 10.2
-     - 132
-     - 9.7
+     - 12.7
+     - 127
+     - 15.3
    * - hypothesis memories, logic at the pins
-     - 505
+     - 524
      - 0
-     - 46.8
-     - 484
-     - 45.7
+     - 48.4
+     - 512
+     - 48.7
    * - reference memory, logic at the pins
-     - 95
+     - 96
      - 0
-     - 9.3
-     - 89
-     - 9.5
+     - 9.7
+     - 87
+     - 10.5
    * - output ports, logic at the pins
-     - 76
+     - 77
      - 0
-     - 3.7
-     - 69
-     - 3.2
+     - 4.8
+     - 68
+     - 3.1
    * - total
-     - 74,971
-     - 14,940
-     - 10,788.6
-     - 73,699
-     - 11,773.1
+     - 62,295
+     - 14,941
+     - 9,637.4
+     - 61,919
+     - 10,728.8
 
 The routed counts of the units are lower where repair merged or removed gates,
 and their areas higher where it sized gates up. The layout adds these cells:
 
-.. list-table:: Cells added by the layout, layout-4
+.. list-table:: Cells added by the layout, layout-6
    :header-rows: 1
 
    * - Class
      - Cells
      - Area (um2)
    * - timing repair buffers
-     - 4,661
-     - 352.9
-   * - timing repair logic (restructured gates)
-     - 867
-     - 92.9
+     - 4,165
+     - 320.1
    * - slew and load repair
-     - 69
-     - 6.3
+     - 51
+     - 4.9
    * - hold buffers and delay cells
-     - 1,773
-     - 115.8
+     - 6,053
+     - 398.9
    * - clock tree buffers
-     - 669
-     - 122.7
+     - 902
+     - 203.4
    * - port buffers
      - 303
-     - 23.9
+     - 24.4
    * - taps and row ends (not counted as placed cells)
      - 7,278
      - 212.2
@@ -1031,8 +1033,10 @@ The sample pipe uses 20 of its 22 cycles. Hold on the memory inputs needs about
 tree's leaves, so each memory is clocked with the registers that drive it. Hold
 repair keeps a margin of 25 ps on the memory inputs and 15 ps elsewhere, 5 ps
 over the routed margin, which leaves room for the threshold swaps of the leakage
-recovery. The scan shift paths, whose natural slack is 15 to 30 ps, then need
-few buffers. Layout-4 has 1,773 hold buffers and delay cells.
+recovery. The scan shift paths, whose natural slack is 15 to 30 ps, needed few
+buffers while every register hung on the free tree (1,773 hold buffers and
+delay cells in layout-4). With the register gates, chains stitched by placement
+run between gated subtrees and free leaves, and layout-6 has 6,053.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
