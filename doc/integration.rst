@@ -79,18 +79,22 @@ and every port arc of the three models with flat timing of the delivered
 netlist and SPEF in OpenSTA. Inputs are timed there with the constraints'
 derates and outputs and clock insertion without them, each port with a delay
 of 0 on its own clock. An arc may be 2 ps optimistic or 8 ps pessimistic, and a
-pin shape may move by 1 nm. In the views check on the final database (run
-vt-1), all 308 pins and 158 straps agreed, and the 602 arcs of each corner were
-within the tolerance, the farthest 5.92 ps apart (``tile_tvalid`` hold at SS).
-The differences come from the two timers, which differ by a few ps on some cell
-arcs. The clock tree arcs agreed within 0.1 ps.
+pin shape may move by 1 nm. In the views check on the final database of
+release 1.1 (run views-2), all 308 pins and 158 straps agreed and the clock tree
+arcs agreed within 0.2 ps. Of the 602 arcs of each corner, all but one were
+within the tolerance, the farthest 6.30 ps apart (``tile_tvalid`` hold at SS).
+The hold arc of ``tile_tdata[118]`` is 9.5 ps (SS) and 9.8 ps
+(TT) pessimistic, beyond the tolerance, so the check fails: that port drives two
+inputs of one AO32 cell, whose arcs the model's timer combines differently. A
+processor that uses the model pays that much extra hold on this one input. In
+release 1.0 (run vt-1) every arc was within the tolerance.
 
 Pins
 ----
 
 Pins are 24 nm wide and 84 nm deep, on the die edge. The south edge holds the
 memory row and has no pins. Positions are distances along the edge from the
-south-west corner, taken from the final DEF (run vt-1).
+south-west corner, taken from the final DEF (runs vt-1 and vt-2, which agree).
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +150,7 @@ Clocks
 ``clk`` (889 ps) and ``regclk`` (4 ns) are asynchronous to each other. The table
 gives the clock arrival at the block's sinks after its clock pin, nominal and
 without on-chip variation, from flat timing in the views check on the final
-database (run vt-1). The
+database (run views-2). The
 latest sink includes the memories' clock pins, and the spread is the latest
 minus the earliest flip-flop. The models' clock tree arcs give the earliest
 flip-flop and the latest sink.
@@ -163,46 +167,46 @@ flip-flop and the latest sink.
      - Spread (ps)
    * - ``clk``
      - SS
-     - 197.4
-     - 213.9
-     - 236.0
-     - 239.4
-     - 38.6
+     - 248.5
+     - 264.0
+     - 298.7
+     - 298.7
+     - 50.2
    * - ``clk``
      - TT
-     - 148.8
-     - 159.7
-     - 175.7
-     - 175.7
-     - 26.8
+     - 184.0
+     - 197.1
+     - 225.0
+     - 225.0
+     - 41.1
    * - ``clk``
      - FF
-     - 120.2
-     - 129.5
-     - 143.5
-     - 143.5
-     - 23.3
+     - 148.0
+     - 160.1
+     - 184.4
+     - 184.4
+     - 36.4
    * - ``regclk``
      - SS
-     - 40.8
-     - 43.3
-     - 45.7
-     - 45.7
-     - 4.9
-   * - ``regclk``
-     - TT
-     - 30.9
-     - 32.8
-     - 34.6
-     - 34.6
+     - 44.2
+     - 46.1
+     - 47.9
+     - 47.9
      - 3.7
    * - ``regclk``
+     - TT
+     - 33.3
+     - 34.7
+     - 36.0
+     - 36.0
+     - 2.7
+   * - ``regclk``
      - FF
-     - 25.5
-     - 27.0
-     - 28.5
-     - 28.5
-     - 3.0
+     - 27.2
+     - 28.4
+     - 29.5
+     - 29.5
+     - 2.3
 
 Port budgets
 ------------
@@ -210,9 +214,11 @@ Port budgets
 Port delays count from the mean clock arrival at the block's flip-flops, so
 the processor's registers on these paths should be clocked near that time.
 Sign-off counts it with a ``BUFx2_ASAP7_75t_R`` driving the clock pin and read,
-in its clocks check of run vt-1, 228.0, 169.1 and 136.1 ps on ``clk`` and 57.2,
-42.1 and 33.6 ps on ``regclk`` at SS, TT and FF, with a skew among the flip-flops
-of 24.7, 17.9 and 17.6 ps on ``clk`` and 1.2 to 1.3 ps on ``regclk``. The mean column above has no
+in its clocks check of run vt-2 (release 1.1), 278.5, 206.7 and 166.9 ps on
+``clk`` and 63.1, 45.9 and 36.1 ps on ``regclk`` at SS, TT and FF, with a skew
+among the flip-flops of 33.8, 29.2 and 28.4 ps on ``clk`` and 0.6 to 0.8 ps on
+``regclk``. Release 1.0 read 228.0, 169.1 and 136.1 ps on ``clk``; the register
+clock gates and their subtrees add a level to every branch. The mean column above has no
 driver. The block was closed with a ``BUFx2_ASAP7_75t_R`` driver
 on every input and 5 fF on every output, and with clock uncertainties of 27 ps
 (setup) and 8 ps (hold) on ``clk`` and 120 ps and 8 ps on ``regclk``. The
@@ -328,10 +334,11 @@ each rail, each point on the nearest M9 strap of its rail.
      - 50, 100, 150
 
 Static drop is limited to 2% of the supply on each rail, from the bumps to the
-cells. Fed at these points, the block dropped 1.26% on VDD and 1.15% on VSS in
-the whole sign-off run of the final database (run vt-1), so the processor's grid
-may drop at most 0.74% on VDD and 0.85% on VSS between the bumps and the feed
-points.
+cells. Fed at these points, the block dropped 0.84% on VDD and 0.86% on VSS in
+the whole sign-off run of the final database (run vt-2), so the processor's grid
+may drop at most 1.16% on VDD and 1.14% on VSS between the bumps and the feed
+points. Release 1.0 dropped 1.26% and 1.15%, and a processor that keeps release
+1.0's share (0.74% and 0.85%) stays within the limit with either release.
 
 .. list-table::
    :header-rows: 1
@@ -339,12 +346,12 @@ points.
    * - Figure
      - Value
    * - power on the workload, TT
-     - 43.68 mW, of which 3.87 mW in the memories
+     - 30.19 mW, of which 3.83 mW in the memories (43.68 mW in release 1.0)
    * - leakage, TT
-     - 1.193 mW, of which 1.160 mW in the memories and 0.032 mW in the
-       standard cells
+     - 1.199 mW, of which 1.160 mW in the memories and 0.039 mW in the
+       standard cells (1.193 mW in release 1.0)
    * - threshold-voltage mix, placed logic cells
-     - RVT 69,340 (84.5%), LVT 11,863 (14.5%), SLVT 836 (1.0%)
+     - RVT 60,270 (82.1%), LVT 12,106 (16.5%), SLVT 1,009 (1.4%)
 
 Test
 ----
@@ -382,7 +389,7 @@ stages is on one of eight chains, between ``scan_in[i]`` and ``scan_out[i]``, in
 the order of placement. The scan flip-flops of the library have only an
 inverted output, so each stage inverts, and a chain of odd length inverts from
 input to output. Lengths are from the chain tracer (``scripts/scan_chains.py``)
-on the final netlist (run vt-1), 14,930 scan flip-flops in all.
+on the final netlist (run vt-2), 14,882 scan flip-flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -391,14 +398,14 @@ on the final netlist (run vt-1), 14,930 scan flip-flops in all.
      - Clock
      - Flip-flops
      - Inverting
-   * - 0, 3
+   * - 0
      - ``clk``
-     - 2,120 each
-     - no
-   * - 1, 2, 4, 5, 6
-     - ``clk``
-     - 2,121 each
+     - 2,113
      - yes
+   * - 1 to 6
+     - ``clk``
+     - 2,114 each
+     - no
    * - 7
      - ``regclk``
      - 85
