@@ -150,6 +150,26 @@ The records below the table give the reports, the diagnosis and the fix.
      - 0
      - 62,284 synthesized, 73,385 placed
      - 11,681 (sign-off)
+   * - vt-2
+     - 2
+     - ECO on layout-6, whole sign-off, SIGNOFF PASS
+     - +11.2 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 
+     - 0
+     - 73,385 placed, 11,789 swapped
+     - 11,681 (sign-off)
+   * - views-2
+     - 2
+     - hand-off views of vt-2 and their check, which failed on one arc
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -177,3 +197,7 @@ Records
 * ``layout-6.rst``: the gated design's SIGNOFF PASS, clock tree, gating checks
   and hold buffers
 * ``mutants-2.rst``: the mutants on the gated RTL and the three survivors
+* ``vt-2.rst``: the threshold-voltage ECO on the gated layout, its margin and
+  what the margin costs
+* ``views-2.rst``: the hand-off views of release 1.1 and the one arc beyond the
+  check's tolerance
