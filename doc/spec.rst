@@ -691,7 +691,8 @@ which 0.40 uW is taken as the leaf net and leaf buffer that a gate stops. The
 banks' flip-flops then save 10.7 mW at their clock pins and about 3.1 mW in the
 leaves. A gate costs its clock pin (2.2 fF, 1.2 uW) and about 1.2 uW inside, so
 the 189 gates take 0.46 mW back. The estimate is 44.07 - 13.3 = 30.8 mW, before
-any growth of the tree above the gates. The layout's own power run decides.
+any growth of the tree above the gates. The sign-off power run of the routed
+layout (layout-6) gave 30.54 mW, and 30.19 mW after the threshold-voltage ECO.
 
 Register port
 -------------
@@ -1047,9 +1048,11 @@ left out, and so are the memories. SLVT must be at most 35% of that count and
 RVT at least 30%. ``scripts/vt_mix.tcl`` gives the count with and without the
 physical cells, from the DEF.
 
-The routed layout (layout-4) already meets both limits with RVT 72.9% and SLVT
-6.9% of its 82,039 logic cells. The leakage-recovery ECO swaps every cell that
-its slack allows toward RVT and keeps the clock tree's cells. After it (run vt-1)
-the mix is RVT 84.5%, LVT 14.5% and SLVT 1.0%, and leakage at TT on the workload
-is 1.193 mW, of which 0.032 mW is in the standard cells (0.084 mW before) and
-1.160 mW in the memories.
+The routed layout of release 1.1 (layout-6) already meets both limits with RVT
+70.4% and SLVT 7.6% of its 73,385 logic cells. The leakage-recovery ECO swaps
+every cell that its slack allows toward RVT and keeps the clock tree's cells,
+the register clock gates among them. After it (run vt-2) the mix is RVT 82.1%,
+LVT 16.5% and SLVT 1.4%, and leakage at TT on the workload is 1.199 mW, of which
+0.039 mW is in the standard cells (0.088 mW before) and 1.160 mW in the
+memories. Release 1.0 (runs layout-4 and vt-1) went from RVT 72.9% and SLVT
+6.9% to RVT 84.5% and SLVT 1.0%, and to 1.193 mW.
