@@ -43,14 +43,19 @@ the multiplexers that share the memory ports between phases.
    * - ``sram_256x128``, ``sram_256x64``
      - macro wrappers, each with its own clock gate
    * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
-     - cell wrappers
+     - cell wrappers; ``clock_gate`` also gates the register banks of the
+       units that load in few cycles
 
 Conventions
 -----------
 
 Every clk-domain unit takes ``clk`` and ``rst_n``, the output of the clk reset
 synchronizer, and resets synchronously. The regclk units take ``regclk`` and
-``reg_rst_n`` alike. A pulse is high for one clock. Memory index ``m`` of a source
+``reg_rst_n`` alike. Nine clk-domain units (``reg_file``, ``homography_setup``,
+``candidate_select``, ``candidate_gen``, ``source_fetch``, ``ref_window``,
+``sample_issue``, ``ncc_accum``, ``result_stream``) also take ``scan_en`` for the
+test enable of their register clock gates (specification, Register clock
+gating). A pulse is high for one clock. Memory index ``m`` of a source
 memory is ``2*view + parity`` (``u_src_v0_even`` is 0, ``u_src_v2_odd`` is 5); a
 bus over memories places memory ``m`` at ``[m*W +: W]``. Hypothesis memory 0 is
 red and 1 is black. The view constants reach the datapath as ``cfg_view``
