@@ -130,3 +130,6 @@ had 1,773. The chains are stitched by placement, so shift paths now often run
 between a gated subtree and a free leaf. The buffers cost 399 um2 and some power
 on the scan inputs; a chain order that follows the gates' subtrees would save
 most of them, and was not tried.
+
+Pictures of the layout, from ``make pictures``: ``runs/layout-6-placement.png``
+(placed cells by unit) and ``runs/layout-6.png`` (routing).
