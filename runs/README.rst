@@ -170,6 +170,16 @@ The records below the table give the reports, the diagnosis and the fix.
      - 
      - 
      - 
+   * - release-1.1
+     - 2
+     - clean rebuild to GDS and ECO, both sign-off runs under the release bars
+     - +15.9, +11.2 after ECO (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 
+     - 0
+     - 73,385 placed
+     - 11,681 (sign-off)
 
 Records
 -------
@@ -201,3 +211,5 @@ Records
   what the margin costs
 * ``views-2.rst``: the hand-off views of release 1.1 and the one arc beyond the
   check's tolerance
+* ``release-1.1.rst``: ``make signoff`` under the release bars from a clean
+  checkout of release 1.1
