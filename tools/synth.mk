@@ -48,15 +48,39 @@ define eqcheck_run
 	  status=$$?; grep Verdict eqcheck.out; exit $$status
 endef
 
-.PHONY: synth eqcheck-synth equivalence
+# A netlist of the layout flow against the synthesized netlist, register by
+# register: scan stitching, buffering, sizing and the threshold-voltage swaps.
+define eqcheck_netlists
+	rm -rf $(EQCHECK_DIR)/$(1)
+	mkdir -p $(EQCHECK_DIR)/$(1)/in
+	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(SYNTH_NETLIST) > $(EQCHECK_DIR)/$(1)/in/golden.v
+	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(2) > $(EQCHECK_DIR)/$(1)/in/netlist.v
+	{ cat tools/eqcheck/netlists.job; \
+	  echo "liberty_files: [$(EQCHECK_LIBS)]"; \
+	  echo "threads: $(EQCHECK_THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL)"; } > $(EQCHECK_DIR)/$(1)/job
+	cd "$$(realpath $(EQCHECK_DIR)/$(1))" && $(EQCHECK) --config job > eqcheck.out 2>&1; \
+	  status=$$?; grep Verdict eqcheck.out; exit $$status
+endef
+
+.PHONY: synth equivalence equivalence-rtl equivalence-place equivalence-final
 synth: $(SYNTH_NETLIST)
 
-eqcheck-synth: $(SYNTH_NETLIST)
-	$(call eqcheck_run,synth,$(SYNTH_NETLIST))
+# The proof of the netlist against the RTL is split at the synthesized netlist.
+# The synthesized netlist against the word-level reference of the RTL, with the
+# synthesis stages as hints:
+equivalence-rtl: $(SYNTH_NETLIST)
+	$(call eqcheck_run,rtl,$(SYNTH_NETLIST))
 
-# the stitched netlist of the layout flow against the RTL
-equivalence: place
-	$(call eqcheck_run,place,$(PLACE_NETLIST))
+# the stitched netlist of the layout flow against the synthesized netlist
+equivalence-place: place
+	$(call eqcheck_netlists,place,$(PLACE_NETLIST))
+
+# the final netlist, after the threshold-voltage ECO, against the synthesized netlist
+equivalence-final: eco-vt
+	$(call eqcheck_netlists,final,$(PNR_DIR)/10_vt.v)
+
+equivalence: equivalence-rtl equivalence-place
 
 # Register clock gating against the ungated RTL, unit by unit. The reference is
 # the word-level design of each unit at GATING_BASE, and the candidate is the
