@@ -32,6 +32,16 @@ space := $(empty) $(empty)
 comma := ,
 EQCHECK_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
 
+# the job file of a run, from a template with the libraries, threads and budget
+define eqcheck_job
+	{ cat $(2); \
+	  echo "liberty_files: [$(EQCHECK_LIBS)]"; \
+	  echo "threads: $(EQCHECK_THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL)"; } > $(EQCHECK_DIR)/$(1)/job
+	cd "$$(realpath $(EQCHECK_DIR)/$(1))" && $(EQCHECK) --config job > eqcheck.out 2>&1; \
+	  status=$$?; grep Verdict eqcheck.out; exit $$status
+endef
+
 # eqcheck refuses inputs in its working folder and paths through links, so each
 # run gets a real folder with its inputs one level below
 define eqcheck_run
@@ -40,12 +50,7 @@ define eqcheck_run
 	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(SYNTH_DIR)/words.v > $(EQCHECK_DIR)/$(1)/in/words.v
 	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(2) > $(EQCHECK_DIR)/$(1)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/$(1)/in/hints
-	{ cat tools/eqcheck/mvs_engine.job; \
-	  echo "liberty_files: [$(EQCHECK_LIBS)]"; \
-	  echo "threads: $(EQCHECK_THREADS)"; \
-	  echo "budget_wall_s: $(EQCHECK_WALL)"; } > $(EQCHECK_DIR)/$(1)/job
-	cd "$$(realpath $(EQCHECK_DIR)/$(1))" && $(EQCHECK) --config job > eqcheck.out 2>&1; \
-	  status=$$?; grep Verdict eqcheck.out; exit $$status
+	$(call eqcheck_job,$(1),tools/eqcheck/mvs_engine.job)
 endef
 
 # A netlist of the layout flow against the synthesized netlist, register by
@@ -55,12 +60,7 @@ define eqcheck_netlists
 	mkdir -p $(EQCHECK_DIR)/$(1)/in
 	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(SYNTH_NETLIST) > $(EQCHECK_DIR)/$(1)/in/golden.v
 	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(2) > $(EQCHECK_DIR)/$(1)/in/netlist.v
-	{ cat tools/eqcheck/netlists.job; \
-	  echo "liberty_files: [$(EQCHECK_LIBS)]"; \
-	  echo "threads: $(EQCHECK_THREADS)"; \
-	  echo "budget_wall_s: $(EQCHECK_WALL)"; } > $(EQCHECK_DIR)/$(1)/job
-	cd "$$(realpath $(EQCHECK_DIR)/$(1))" && $(EQCHECK) --config job > eqcheck.out 2>&1; \
-	  status=$$?; grep Verdict eqcheck.out; exit $$status
+	$(call eqcheck_job,$(1),tools/eqcheck/netlists.job)
 endef
 
 .PHONY: synth equivalence equivalence-rtl equivalence-place equivalence-final
