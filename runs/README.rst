@@ -180,6 +180,16 @@ The records below the table give the reports, the diagnosis and the fix.
      - 0
      - 73,385 placed
      - 11,681 (sign-off)
+   * - equivalence-1
+     - 2
+     - netlist proofs of the CI build and of release 1.1's final netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -209,7 +219,10 @@ Records
 * ``mutants-2.rst``: the mutants on the gated RTL and the three survivors
 * ``vt-2.rst``: the threshold-voltage ECO on the gated layout, its margin and
   what the margin costs
-* ``views-2.rst``: the hand-off views of release 1.1 and the one arc beyond the
-  check's tolerance
+* ``views-2.rst``: the hand-off views of release 1.1, the one arc beyond the
+  check's tolerance, its cause and three attempts to mend it
 * ``release-1.1.rst``: ``make signoff`` under the release bars from a clean
   checkout of release 1.1
+* ``equivalence-1.rst``: the netlist proofs of release 1.1 split at the
+  synthesized netlist, and the runs that located why the proof against the RTL
+  does not finish

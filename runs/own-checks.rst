@@ -69,6 +69,12 @@ good runs are on layout-4 and on its ECO (vt-1).
      - 
      - a stray word on one line of a timing model
      - FAIL, the statement can't be read
+   * - stitched netlist against the synthesized netlist
+       (``make equivalence-place``)
+     - EQUIVALENT in 7 s (clean CI clone of commit ``97155b0``)
+     - ``tests/equivalence/swap_cell.py``: the AND2 ``_068269_`` of the
+       stitched netlist made an OR2, passed as ``PLACE_NETLIST``
+     - NOT-EQUIVALENT (exit 1), the changed cell named as the suspect
 
 The bad inputs of the two mix cases and the views were made by hand in a copy and
 are not kept; the others are made by the scripts in ``tests/``. The reset check

@@ -28,3 +28,35 @@ is pessimistic: a processor that uses the model adds that much hold on this one
 input. The tolerance of 8 ps was kept, and the miss stands in
 ``signoff/pending`` as ``views_check``. Release 1.0's views (run views-1) passed
 with the farthest arc 5.92 ps apart.
+
+The one arc: three attempts
+---------------------------
+
+These ran on the database, netlist, SPEF and constraints of this run, at SS.
+
+1. The cause. Flat timing in the layout tool, which writes the models, reads
+   the same path as the model does: its hold requirement comes out at 164.0 ps
+   for a falling input, and the AO32's A2-to-Y fall arc takes 21.2 ps on it.
+   The sign-off timer (OpenSTA, as in ``scripts/port_timing.tcl``) takes
+   34.9 ps on the same arc at the same input slew and load, and both timers'
+   own delay calculation reports give 36.4 to 45.5 ps for that arc's tables
+   (the load, 0.45 fF, lies below the tables' first index of 0.72 fF). The model
+   is therefore faithful to the layout tool's timer, and that timer reads this
+   one arc 13.7 ps faster than sign-off's. Rising inputs agree (154.9 ps
+   against 154.5).
+2. Two inputs on one net. With the A3-to-Y arc of that cell disabled, the layout
+   tool still read the A2 arc at 22.2 ps, so the two pins on one net are not
+   the cause. Read from the delivered Verilog netlist and SPEF instead of the
+   database, it read 22.2 ps as well.
+3. Another model writer. OpenSTA's ``write_timing_model`` on the same netlist,
+   SPEF and constraints writes scalar checks without the block's derates and no
+   early clock-to-output arcs: against flat timing its 192 setup arcs came out
+   5.8 to 32.8 ps optimistic and its 192 hold arcs 5.5 to 30.1 ps optimistic
+   (``tile_tuser[1]``), and it wrote no ``area`` terminator, so the check could
+   not read it until that was added. It is worse on every input and was not
+   taken.
+
+The models stay as the layout tool writes them. The miss is pessimistic: a
+processor that uses the SS or TT model asks 9.5 or 9.8 ps more hold of
+``tile_tdata[118]`` than the block needs. The tolerance was not widened, and
+the item stays in ``signoff/pending``.
