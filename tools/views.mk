@@ -7,7 +7,8 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_CORNERS := SS TT FF
 STA ?= sta
 
-VIEWS_ENV = SCAN_EN_FREE=0 VIEWS_SOURCE=$(abspath $(VIEWS_SOURCE)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEWS_ENV = SCAN_EN_FREE=0 VIEWS_SOURCE=$(abspath $(VIEWS_SOURCE)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  VIEWS_TIMER_TCL=$(abspath tools/views_timer.tcl)
 VIEWS_NODRIVE_SDC = $(VIEWS_WORK)/func.nodrive.sdc
 
 VIEWS := $(addprefix $(VIEWS_DIR)/mvs_engine.,gds v lef func.sdc shift.sdc) \
@@ -53,7 +54,8 @@ $(VIEWS_DIR)/mvs_engine.%.spef: $(VIEWS_WORK)/mvs_engine.spef
 	cp $< $@
 
 # one corner a session
-$(VIEWS_DIR)/mvs_engine.%.lib: $(VIEWS_SOURCE).odb $(VIEWS_DIR)/mvs_engine.%.spef $(VIEWS_NODRIVE_SDC) flow/views.tcl
+$(VIEWS_DIR)/mvs_engine.%.lib: $(VIEWS_SOURCE).odb $(VIEWS_DIR)/mvs_engine.%.spef $(VIEWS_NODRIVE_SDC) flow/views.tcl \
+    tools/views_timer.tcl
 	$(VIEWS_ENV) VIEWS_STEP=timing VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(VIEWS_NODRIVE_SDC)) \
 	  VIEWS_SPEF=$(abspath $(VIEWS_DIR)/mvs_engine.$*.spef) $(PNR_RUN) -log $(VIEWS_WORK)/$*.log flow/views.tcl
 
