@@ -95,6 +95,15 @@ foreach memory {fakeram_256x128 fakeram_256x64} {
 
 read_db $source.odb
 set ::clock_tree_built 1
+
+# The layout tool's own timer settings for the models (each input of a gate
+# timed on its own arc, as a timer that reads Liberty times it) are kept with
+# the tool's files and named by the make include.
+if {![info exists ::env(VIEWS_TIMER_TCL)]} {
+  error "VIEWS_TIMER_TCL names no file of timer settings"
+}
+source $::env(VIEWS_TIMER_TCL)
+
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
