@@ -79,15 +79,13 @@ and every port arc of the three models with flat timing of the delivered
 netlist and SPEF in OpenSTA. Inputs are timed there with the constraints'
 derates and outputs and clock insertion without them, each port with a delay
 of 0 on its own clock. An arc may be 2 ps optimistic or 8 ps pessimistic, and a
-pin shape may move by 1 nm. In the views check on the final database of
-release 1.1 (run views-2), all 308 pins and 158 straps agreed and the clock tree
-arcs agreed within 0.2 ps. Of the 602 arcs of each corner, all but one were
-within the tolerance, the farthest 6.30 ps apart (``tile_tvalid`` hold at SS).
-The hold arc of ``tile_tdata[118]`` is 9.5 ps (SS) and 9.8 ps
-(TT) pessimistic, beyond the tolerance, so the check fails: that port drives two
-inputs of one AO32 cell, whose arcs the model's timer combines differently. A
-processor that uses the model pays that much extra hold on this one input. In
-release 1.0 (run vt-1) every arc was within the tolerance.
+pin shape may move by 1 nm. The models are timed with each gate input on its
+own arc, as a timer that reads Liberty times it; the layout tool's default,
+which times inputs on one net as switching together, made one hold arc 9.8 ps
+pessimistic in run views-2. In the views check on the final database of
+release 1.1 (run views-3), all 308 pins and 158 straps agreed, the clock tree
+arcs agreed within 0.12 ps, and all 602 arcs of each corner were within 0.81 ps
+of flat timing, the farthest the late arc of ``scan_out[3]`` at TT.
 
 Pins
 ----
@@ -150,7 +148,7 @@ Clocks
 ``clk`` (889 ps) and ``regclk`` (4 ns) are asynchronous to each other. The table
 gives the clock arrival at the block's sinks after its clock pin, nominal and
 without on-chip variation, from flat timing in the views check on the final
-database (run views-2). The
+database (runs views-2 and views-3, which agree). The
 latest sink includes the memories' clock pins, and the spread is the latest
 minus the earliest flip-flop. The models' clock tree arcs give the earliest
 flip-flop and the latest sink.

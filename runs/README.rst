@@ -190,6 +190,17 @@ The records below the table give the reports, the diagnosis and the fix.
      - 
      - 
      - 
+   * - views-3
+     - 2
+     - hand-off views of vt-2, models timed with each gate input on its own arc;
+       views check passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -226,3 +237,5 @@ Records
 * ``equivalence-1.rst``: the netlist proofs of release 1.1 split at the
   synthesized netlist, and the runs that located why the proof against the RTL
   does not finish
+* ``views-3.rst``: the cause of views-2's one arc, the timer setting that mends
+  it and the views check that passes

@@ -60,3 +60,6 @@ The models stay as the layout tool writes them. The miss is pessimistic: a
 processor that uses the SS or TT model asks 9.5 or 9.8 ps more hold of
 ``tile_tdata[118]`` than the block needs. The tolerance was not widened, and
 the item stays in ``signoff/pending``.
+
+The cause was found later, in the layout tool's reading of gate inputs that
+share one net; run views-3 gives it and the views check that passes.
