@@ -63,14 +63,34 @@ define eqcheck_netlists
 	$(call eqcheck_job,$(1),tools/eqcheck/netlists.job)
 endef
 
-.PHONY: synth equivalence equivalence-rtl equivalence-place equivalence-final
+.PHONY: synth equivalence equivalence-rtl equivalence-rtl-whole equivalence-place equivalence-final
 synth: $(SYNTH_NETLIST)
 
 # The proof of the netlist against the RTL is split at the synthesized netlist.
-# The synthesized netlist against the word-level reference of the RTL, with the
-# synthesis stages as hints:
-equivalence-rtl: $(SYNTH_NETLIST)
-	$(call eqcheck_run,rtl,$(SYNTH_NETLIST))
+# The synthesized netlist against the word-level reference of the RTL, in parts:
+# every input pin of a flip-flop, clock gate or memory and every output is a
+# compare point, cut at the state elements, and the points of each first-level
+# instance are one job (tools/eqcheck/parts.sh, cones.py). On the whole gated
+# design eqcheck leaves points undecided (equivalence-rtl-whole).
+EQ_RTL_NETLIST ?= $(SYNTH_NETLIST)
+EQ_RTL_JOBS ?= 4
+EQ_RTL_THREADS ?= 2
+EQ_RTL_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach flavour,LVT SLVT RVT,\
+  $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+  $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+
+equivalence-rtl: $(SYNTH_NETLIST) $(EQ_RTL_NETLIST) tools/eqcheck/parts.sh tools/eqcheck/cones.py
+	rm -rf $(EQCHECK_DIR)/rtl
+	mkdir -p $(EQCHECK_DIR)/rtl/in
+	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(SYNTH_DIR)/words.v > $(EQCHECK_DIR)/rtl/in/golden.v
+	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(EQ_RTL_NETLIST) > $(EQCHECK_DIR)/rtl/in/candidate.v
+	bash tools/eqcheck/parts.sh "$$(realpath $(EQCHECK_DIR)/rtl)" $(EQ_RTL_JOBS) $(EQ_RTL_THREADS) $(EQCHECK_WALL) $(EQ_RTL_LIBS) \
+	  > $(EQCHECK_DIR)/rtl/parts.log 2>&1; status=$$?; cat $(EQCHECK_DIR)/rtl/parts.log; exit $$status
+
+# the same proof as one job over the whole design, with the synthesis stages as
+# hints; undecided on the gated design
+equivalence-rtl-whole: $(SYNTH_NETLIST)
+	$(call eqcheck_run,rtl_whole,$(SYNTH_NETLIST))
 
 # the stitched netlist of the layout flow against the synthesized netlist
 equivalence-place: place
