@@ -98,6 +98,7 @@ pictures: $(FINAL_DEF)
 ci:
 	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 	$(MAKE) place
+	$(MAKE) equivalence-rtl
 	$(MAKE) equivalence-place
 	$(MAKE) equivalence-gating
 	$(MAKE) signoff-early

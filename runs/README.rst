@@ -190,6 +190,17 @@ The records below the table give the reports, the diagnosis and the fix.
      - 
      - 
      - 
+   * - equivalence-2
+     - 2
+     - the synthesized netlist proved against the RTL in 27 parts, all
+       EQUIVALENT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - views-3
      - 2
      - hand-off views of vt-2, models timed with each gate input on its own arc;
@@ -237,5 +248,7 @@ Records
 * ``equivalence-1.rst``: the netlist proofs of release 1.1 split at the
   synthesized netlist, and the runs that located why the proof against the RTL
   does not finish
+* ``equivalence-2.rst``: why the checker leaves the whole gated design
+  undecided, and the proof of the synthesized netlist against the RTL in parts
 * ``views-3.rst``: the cause of views-2's one arc, the timer setting that mends
   it and the views check that passes

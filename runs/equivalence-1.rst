@@ -105,3 +105,6 @@ What stands:
 
 CI in a clean clone of commit ``97155b0``, with an empty HOME, passed in
 13 minutes 13 seconds.
+
+Run equivalence-2 found why the ladder fails on the gated design and proves
+the synthesized netlist against the RTL in parts.

@@ -69,6 +69,18 @@ good runs are on layout-4 and on its ECO (vt-1).
      - 
      - a stray word on one line of a timing model
      - FAIL, the statement can't be read
+   * - synthesized netlist against the RTL, in parts
+       (``make equivalence-rtl``)
+     - 27 of 27 parts EQUIVALENT, 31,772 compare points (run equivalence-2)
+     - ``tests/equivalence/swap_cell.py``: the AND2 ``_068250_`` of the
+       synthesized netlist made an OR2, passed as ``EQ_RTL_NETLIST``
+     - FAIL: parts ``u_reg_file`` and ``u_sequencer`` NOT-EQUIVALENT, the
+       changed cell named as the suspect
+   * - 
+     - 
+     - ``tests/equivalence/rewire_pin.py``: the clock pin of
+       ``u_reg_file.rdata_hold[1]`` moved from its gate's output to ``clk``
+     - FAIL: part ``u_reg_file`` NOT-EQUIVALENT at that clock pin
    * - stitched netlist against the synthesized netlist
        (``make equivalence-place``)
      - EQUIVALENT in 7 s (clean CI clone of commit ``97155b0``)
