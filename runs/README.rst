@@ -190,6 +190,17 @@ The records below the table give the reports, the diagnosis and the fix.
      - 
      - 
      - 
+   * - release-1.1, again
+     - 2
+     - clean rebuild of commit ``92ba9c0``, both sign-off runs under the release
+       bars, views check and proofs; the same final layout
+     - +15.9, +11.2 after ECO (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 
+     - 0
+     - 73,385 placed
+     - 11,681 (sign-off)
    * - equivalence-2
      - 2
      - the synthesized netlist proved against the RTL in 27 parts, all
