@@ -16,13 +16,14 @@ SIGNOFF_ARGS ?=
 PNR_DIR ?= build/mvs_engine/pnr
 PLACE_DEF ?= $(PNR_DIR)/5_stitch.def
 PLACE_NETLIST ?= $(PNR_DIR)/5_stitch.v
+REPAIR_DEF ?= $(PNR_DIR)/6_repair.def
 
 .PHONY: all check-floorplan signoff signoff-early ci
 
 all: synth place eco-vt
 
-check-floorplan: place
-	CHECK_DEF=$(PLACE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+check-floorplan: repair
+	CHECK_STAGE=rule CHECK_DEF=$(REPAIR_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # The layout flow leaves scan_en free in the functional constraints, and make
 # exports that setting, so each sign-off run is told to hold it again.
@@ -38,7 +39,7 @@ OWN_CHECKS := scan-shift reset-x check-floorplan-final memory-power
 .PHONY: check-floorplan-final memory-power own-checks gating-slack clock-table slack-table pictures
 
 check-floorplan-final:
-	CHECK_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 memory-power:
 	tclsh scripts/memory_power.tcl $(SIGNOFF_RUN) $(FINAL_DEF)

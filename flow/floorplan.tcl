@@ -5,17 +5,19 @@ link_design -hier mvs_engine
 read_sdc $::env(SDC_FILE)
 
 # die and core
-# The outline is frozen with the RTL, at 56% of the placed area with scan.
-# placed (scan flip-flops, before the clock tree): 24,380 um2, memories included
-# core at 56%: 24,380 / 0.56 = 43,536 um2
+# The outline is sized at 56% utilization of the placed design with scan
+# flip-flops, after placement repair and before the clock tree, memories and taps
+# included. At that stage release 1.1 held 11,076.3 um2 of cells, 212.2 um2 of
+# taps and 11,938.1 um2 of memories, 23,226.6 um2 in all, so the core must hold
+# 23,226.6 / 0.56 = 41,476 um2.
 # With rows of 0.27 um and a margin of 1.62 um at the sides and 1.08 um at the
-# bottom and top, a 3:2 die of n rows has a core of 0.10935 n^2 um2, so n = 632,
-# the least n with a whole number of sites:
-# core 4740 sites x 0.054 = 255.96 um by 632 rows x 0.27 = 170.64 um, 43,677 um2
-# (55.8%), die 259.20 x 172.80 um
+# bottom and top, a 3:2 die of n rows has a core of 0.405 n by 0.27 n um, and n
+# must be even for a whole number of sites. The least such n is 616:
+# core 4620 sites x 0.054 = 249.48 um by 616 rows x 0.27 = 166.32 um, 41,494 um2
+# (55.98%), die 252.72 x 168.48 um (42,578 um2)
 initialize_floorplan -site asap7sc7p5t \
-  -die_area {0 0 259.20 172.80} \
-  -core_area {1.62 1.08 257.58 171.72}
+  -die_area {0 0 252.72 168.48} \
+  -core_area {1.62 1.08 251.10 167.40}
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]

@@ -1,7 +1,16 @@
-# openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF set to the stitched or the final DEF
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF set to the repaired or the final DEF
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
 if {![file readable $def_file]} {
   puts "error: no DEF '$def_file'"
+  puts "check_floorplan: FAIL"
+  exit 1
+}
+
+# The outline rule applies after placement repair (CHECK_STAGE=rule), where the
+# utilization is held to 56% within one point; at later stages it is recorded.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+if {$stage ni {rule final}} {
+  puts "error: CHECK_STAGE is '$stage', not rule or final"
   puts "check_floorplan: FAIL"
   exit 1
 }
@@ -63,10 +72,14 @@ if {[catch {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  if {abs($utilization - 56.0) > 4.0} {
-    miss "utilization [format %.1f $utilization]%, target 56% (within 4 points)"
+  if {$stage eq "rule"} {
+    if {abs($utilization - 56.0) > 1.0} {
+      miss "utilization [format %.2f $utilization]% after placement repair, target 56% (within 1 point)"
+    }
+    pass "utilization [format %.2f $utilization]% after placement repair"
+  } else {
+    puts "utilization [format %.2f $utilization]% (recorded)"
   }
-  pass "utilization [format %.1f $utilization]%"
 
   # memory row: order, orientation, pins toward the channel
   set order {u_ref u_src_v0_even u_src_v0_odd u_src_v1_even u_src_v1_odd u_src_v2_even u_src_v2_odd u_hyp_red u_hyp_black}

@@ -83,13 +83,21 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 mode = "func"
 workload = "test=workload"
 sources.VDD = [["M9", 27.420, 25.000], ["M9", 76.020, 25.000], ["M9", 124.620, 25.000], ["M9", 173.220, 25.000], ["M9", 227.220, 25.000], ["M9", 27.420, 75.000], ["M9", 76.020, 75.000], ["M9", 124.620, 75.000], ["M9", 173.220, 75.000], ["M9", 227.220, 75.000], ["M9", 27.420, 125.000], ["M9", 76.020, 125.000], ["M9", 124.620, 125.000], ["M9", 173.220, 125.000], ["M9", 227.220, 125.000]]
-sources.VSS = [["M9", 51.720, 50.000], ["M9", 100.320, 50.000], ["M9", 148.920, 50.000], ["M9", 197.520, 50.000], ["M9", 251.520, 50.000], ["M9", 51.720, 100.000], ["M9", 100.320, 100.000], ["M9", 148.920, 100.000], ["M9", 197.520, 100.000], ["M9", 251.520, 100.000], ["M9", 51.720, 150.000], ["M9", 100.320, 150.000], ["M9", 148.920, 150.000], ["M9", 197.520, 150.000], ["M9", 251.520, 150.000]]
+sources.VSS = [["M9", 51.720, 50.000], ["M9", 100.320, 50.000], ["M9", 148.920, 50.000], ["M9", 197.520, 50.000], ["M9", 246.120, 50.000], ["M9", 51.720, 100.000], ["M9", 100.320, 100.000], ["M9", 148.920, 100.000], ["M9", 197.520, 100.000], ["M9", 246.120, 100.000], ["M9", 51.720, 150.000], ["M9", 100.320, 150.000], ["M9", 148.920, 150.000], ["M9", 197.520, 150.000], ["M9", 246.120, 150.000]]
 
 # Register clock gating brings the workload's power at TT to at most 35 mW,
 # about 20% under release 1.0's 43.68 mW after its ECO.
 [[goal]]
 figure = "power_mw"
 max = 35.0
+
+# Release 1.2 keeps the RTL of release 1.1 in an outline derived at 56%
+# utilization after placement repair, 252.72 by 168.48 um. The die may shrink
+# under it and is never grown; the ceiling of the locked limits stays release
+# 1.1's outline.
+[[goal]]
+figure = "die_area_um2"
+max = 42578.3
 
 # In the power check of the start layout (layout-5), leakage at the typical
 # corner was 1.245 mW, 1.160 mW of it in the memories and 0.085 mW in the cells.
