@@ -5,7 +5,6 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
 source [file join [file dirname [info script]] scan_procs.tcl]
 
@@ -22,36 +21,32 @@ foreach inst [$block getInsts] {
   dict lappend domains $port $inst
 }
 
-# order by location
-# Bands of 20 rows are walked alternately east and west, so neighbours in a chain
-# are neighbours on the die.
-set band_height [expr {20 * 0.27 * $dbu}]
-proc band_order {insts band_height} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set band [expr {int($y / $band_height)}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list [expr {$band * 1000000000 + $along}] $inst]
+# order by gate and location
+# The flip-flops behind one clock gate are stitched one after another, and the
+# gates' banks and the free flip-flops are visited in band order of their
+# centres. The chains are ordered again by clock leaf once the tree stands.
+proc stitch_order {flops} {
+  set banks [dict create]
+  set items {}
+  foreach inst $flops {
+    set gate [clock_gate [$inst findITerm CLK]]
+    if {$gate eq "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend items [list $x $y [list $inst]]
+    } else {
+      dict lappend banks [$gate getName] $inst
+    }
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lappend ordered [lindex $entry 1]
+  dict for {gate members} $banks {
+    lassign [centre $members] x y
+    lappend items [list $x $y [band_order_insts $members]]
   }
-  return $ordered
+  return [concat {*}[band_order $items]]
 }
 
 # seven balanced chains on clk, one on regclk
-set clk_flops [band_order [dict get $domains clk] $band_height]
-set count [llength $clk_flops]
-set chains {}
-set start 0
-for {set chain 0} {$chain < 7} {incr chain} {
-  set end [expr {($chain + 1) * $count / 7}]
-  lappend chains [lrange $clk_flops $start [expr {$end - 1}]]
-  set start $end
-}
-lappend chains [band_order [dict get $domains regclk] $band_height]
+set chains [balanced_parts [stitch_order [dict get $domains clk]] 7]
+lappend chains [stitch_order [dict get $domains regclk]]
 
 # net of a port, made if the port has none
 proc port_net {block name} {
