@@ -38,8 +38,16 @@ $(PNR_DIR)/5_stitch.def $(PNR_DIR)/5_stitch.v: $(PNR_DIR)/5_stitch.odb
 $(PNR_DIR)/6_repair.odb: $(PNR_DIR)/5_stitch.odb flow/libraries.tcl flow/repair.tcl
 	$(PNR_RUN) -log $(PNR_DIR)/6_repair.log flow/repair.tcl
 
-$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_repair.odb flow/libraries.tcl flow/cts.tcl
-	$(PNR_RUN) -log $(PNR_DIR)/7_cts.log flow/cts.tcl
+$(PNR_DIR)/6_repair.def: $(PNR_DIR)/6_repair.odb
+
+$(PNR_DIR)/7_tree.odb: $(PNR_DIR)/6_repair.odb flow/libraries.tcl flow/cts.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/7_tree.log flow/cts.tcl
+
+$(PNR_DIR)/7_order.odb: $(PNR_DIR)/7_tree.odb flow/libraries.tcl flow/scan_order.tcl flow/scan_procs.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/7_order.log flow/scan_order.tcl
+
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_order.odb flow/libraries.tcl flow/cts_repair.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/7_cts.log flow/cts_repair.tcl
 
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_cts.odb flow/libraries.tcl flow/route.tcl
 	$(PNR_RUN) -log $(PNR_DIR)/8_route.log flow/route.tcl
@@ -47,9 +55,10 @@ $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_cts.odb flow/libraries.tcl flow/route.tcl
 $(PNR_DIR)/9_final.def: $(PNR_DIR)/8_route.odb flow/libraries.tcl flow/finish.tcl
 	$(PNR_RUN) -log $(PNR_DIR)/9_finish.log flow/finish.tcl
 
-.PHONY: floorplan place route layout
+.PHONY: floorplan place repair route layout
 floorplan: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/5_stitch.odb
+repair: $(PNR_DIR)/6_repair.def
 route: $(PNR_DIR)/8_route.odb
 layout: $(PNR_DIR)/9_final.def
 
