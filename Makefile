@@ -36,7 +36,7 @@ FINAL_NETLIST ?= $(PNR_DIR)/9_final.v
 SIGNOFF_RUN ?= $(SIGNOFF_DIR)/mvs_engine
 OWN_CHECKS := scan-shift reset-x check-floorplan-final memory-power
 
-.PHONY: check-floorplan-final memory-power own-checks gating-slack clock-table slack-table pictures
+.PHONY: check-floorplan-final memory-power own-checks gating-slack shift-paths clock-table slack-table pictures
 
 check-floorplan-final:
 	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
@@ -63,6 +63,11 @@ gating-slack:
 	  grep -q 'FAIL' $(PNR_DIR)/gating_slack_$$corner.log && exit 1; \
 	  test $$(grep -c '^gating slack' $(PNR_DIR)/gating_slack_$$corner.log) -eq 2 || exit 1; \
 	done
+
+# shift paths by the clock leaves and gates of their flip-flops, routed
+shift-paths:
+	SHIFT_DESIGN=$(FINAL_DEF) SHIFT_SPEF=$(PNR_DIR)/9_final.spef SHIFT_CSV=$(PNR_DIR)/shift_paths.csv \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/shift_paths.tcl
 
 clock-table:
 	$(PYTHON) scripts/clock_latency.py $(SIGNOFF_RUN)
