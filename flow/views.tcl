@@ -111,15 +111,22 @@ report_worst_slack -max
 report_worst_slack -min
 
 # timing model
-set library $views/mvs_engine.$corner.lib
-write_timing_model -library_name mvs_engine_$corner -cell_name mvs_engine $library
+set mode $::env(VIEWS_MODE)
+if {$mode eq "func"} {
+  set library $views/mvs_engine.$corner.lib
+  set name mvs_engine_$corner
+} else {
+  set library $views/mvs_engine.$mode.$corner.lib
+  set name mvs_engine_${mode}_$corner
+}
+write_timing_model -library_name $name -cell_name mvs_engine $library
 
 # The memories have a typical view only, so every corner's model rests on
 # their typical arcs and is marked as an estimate in its header.
 set file [open $library]
 set text [read $file]
 close $file
-set note "estimate: the memories' arcs are typical at every corner, derated by 10%; from [file tail $source].odb, mode func"
+set note "estimate: the memories' arcs are typical at every corner, derated by 10%; from [file tail $source].odb, mode $mode"
 if {![regsub {comment : "";} $text "comment : \"$note\";" text]} {
   error "no comment attribute in $library"
 }

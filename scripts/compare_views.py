@@ -492,7 +492,7 @@ CLOCK_HEADER = ["clock", "slew_ps", "sinks", "min_ps", "mean_ps", "max_ps", "reg
 UNCONSTRAINED = 1e29
 
 
-def compare_corner(corner, liberty_path, ports_path, clocks_path, lef_pins, errors, summary):
+def compare_corner(corner, liberty_path, ports_path, clocks_path, lef_pins, errors, summary, required=None):
     library, pins, pin_capacitance = model_arcs(liberty_path)
     ports = read_table(ports_path, PORT_HEADER)
     clocks = {row["clock"]: row for row in read_table(clocks_path, CLOCK_HEADER)}
@@ -508,6 +508,8 @@ def compare_corner(corner, liberty_path, ports_path, clocks_path, lef_pins, erro
 
     worst = {}
     compared = set()
+    done = {}
+    clock_of = {row["port"]: row["clock"] for row in ports}
     for row in ports:
         name, clock = row["port"], row["clock"]
         compared.add(name)
@@ -550,10 +552,26 @@ def compare_corner(corner, liberty_path, ports_path, clocks_path, lef_pins, erro
             if abs(difference) > abs(worst.get(label, (0, ""))[0]):
                 worst[label] = (difference, name)
             summary.append((corner, name, label, model, flat, difference))
+            done.setdefault(name, set()).add(label)
             if not -OPTIMISTIC_PS <= difference * pessimism <= PESSIMISTIC_PS:
                 way = "optimistic" if difference * pessimism < 0 else "pessimistic"
                 errors.append(f"{corner} {name} {label}: Liberty {model:.2f} ps, flat {flat:.2f} ps "
                               f"({way} by {abs(difference):.2f})")
+
+    # required ports: every arc in both views, on the port's own clock
+    if required:
+        chosen = sorted(name for name in pins if re.search(required, name))
+        if not chosen:
+            errors.append(f"{corner}: no pin of the Liberty matches {required}")
+        for name in chosen:
+            direction, arcs = pins[name]
+            for label in ("setup", "hold") if direction == "input" else ("late", "early"):
+                if label not in done.get(name, set()):
+                    errors.append(f"{corner} {name} {label}: not compared, and every arc of this port must be")
+            for other in sorted({related for related, kind, _, _ in arcs if related != clock_of.get(name)}):
+                errors.append(f"{corner} {name}: arcs on {other} in the Liberty, flat timing on {clock_of.get(name)}")
+        print(f"  required: {len(chosen)} pins matching {required}, "
+              f"{sum(len(done.get(name, ())) for name in chosen)} arcs compared")
 
     skipped = sorted(set(pins) - compared)
     for name in skipped:
@@ -597,6 +615,8 @@ def main():
     parser.add_argument("--corner", nargs=4, action="append", default=[],
                         metavar=("NAME", "LIBERTY", "PORTS_CSV", "CLOCKS_CSV"))
     parser.add_argument("--table", help="CSV of every compared arc")
+    parser.add_argument("--require", metavar="REGEX",
+                        help="ports whose every arc must be in both the Liberty and flat timing")
     options = parser.parse_args()
     errors = []
     summary = []
@@ -605,7 +625,7 @@ def main():
         if not options.corner:
             raise Unreadable("no corner given")
         for corner, liberty, ports, clocks in options.corner:
-            compare_corner(corner, liberty, ports, clocks, lef_pins, errors, summary)
+            compare_corner(corner, liberty, ports, clocks, lef_pins, errors, summary, options.require)
     except (Unreadable, OSError) as error:
         print(f"error: {error}")
         print("VIEWS CHECK FAIL")

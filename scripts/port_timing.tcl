@@ -44,17 +44,18 @@ proc set_output_delay {args} {
   constraints_output_delay {*}$args
 }
 
-# ports held constant in the mode have no arcs
-set constant_ports {}
-rename set_case_analysis constraints_case_analysis
-proc set_case_analysis {value objects} {
-  foreach port [get_ports -quiet $objects] {
-    lappend ::constant_ports [get_full_name $port]
-  }
-  constraints_case_analysis $value $objects
-}
 source $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
+
+# ports held constant in the mode have no arcs
+# Case analysis may be set on a port and taken off again, or set on pins inside
+# the block, so the ports' own logic values are read once the constraints hold.
+set constant_ports {}
+foreach port [all_inputs] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    lappend constant_ports [get_full_name $port]
+  }
+}
 set_clock_uncertainty 0 [all_clocks]
 
 dict for {name clock} $port_clocks {
