@@ -79,6 +79,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lappend starts $net
 
+  # Repair may hang the port's path on a functional inverter, so the walk
+  # stops at the first net that also has other loads.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set end $scan_out
   set net [$scan_out getNet]
@@ -93,6 +95,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       error "scan_out\[$chain\] is driven by [$inst getName]"
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      break
     }
     set end [$inst findITerm A]
     set net [$end getNet]
