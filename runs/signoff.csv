@@ -1,34 +1,34 @@
 name,figure,value
 mvs_engine,bench_pixel_cycles,273.42
 mvs_engine,bench_pixel_cycles_nominal,273
-mvs_engine,cell_area_um2,11680.6
-mvs_engine,core_area_um2,43677
-mvs_engine,die_area_um2,44789.8
+mvs_engine,cell_area_um2,11359
+mvs_engine,core_area_um2,41493.5
+mvs_engine,die_area_um2,42578.3
 mvs_engine,excepted_endpoints,3381
 mvs_engine,exceptions,18
-mvs_engine,hold_slack_ns,0.010671
+mvs_engine,hold_slack_ns,0.011267
 mvs_engine,max_delays_ns,0.889
 mvs_engine,period_ns,0.889
 mvs_engine,pixel_cycles_ratio,1.00154
-mvs_engine,power_mw,30.5392
-mvs_engine,setup_slack_ns,0.015852
+mvs_engine,power_mw,30.1635
+mvs_engine,setup_slack_ns,0.030485
 mvs_engine,synth_cells,62284
 mvs_engine,timed_endpoints,62570
-mvs_engine,wire_length_um,464049
+mvs_engine,wire_length_um,479792
 mvs_engine_vt,bench_pixel_cycles,273.42
 mvs_engine_vt,bench_pixel_cycles_nominal,273
-mvs_engine_vt,cell_area_um2,11680.6
-mvs_engine_vt,core_area_um2,43677
-mvs_engine_vt,die_area_um2,44789.8
-mvs_engine_vt,eco_cells_changed,11789
+mvs_engine_vt,cell_area_um2,11359
+mvs_engine_vt,core_area_um2,41493.5
+mvs_engine_vt,die_area_um2,42578.3
+mvs_engine_vt,eco_cells_changed,11471
 mvs_engine_vt,excepted_endpoints,3381
 mvs_engine_vt,exceptions,18
-mvs_engine_vt,hold_slack_ns,0.010671
+mvs_engine_vt,hold_slack_ns,0.011364
 mvs_engine_vt,max_delays_ns,0.889
 mvs_engine_vt,period_ns,0.889
 mvs_engine_vt,pixel_cycles_ratio,1.00154
-mvs_engine_vt,power_mw,30.1888
-mvs_engine_vt,setup_slack_ns,0.011244
+mvs_engine_vt,power_mw,29.8523
+mvs_engine_vt,setup_slack_ns,0.012059
 mvs_engine_vt,synth_cells,62284
 mvs_engine_vt,timed_endpoints,62570
-mvs_engine_vt,wire_length_um,464049
+mvs_engine_vt,wire_length_um,479792
