@@ -223,6 +223,48 @@ The records below the table give the reports, the diagnosis and the fix.
      - 
      - 
      - 
+   * - hold-2
+     - 2
+     - every shift path of layout-6 traced by clock leaf and gate; the cause of
+       its 4,633 shift buffers
+     - 
+     - 
+     - -20.4 (flow, tree stage, shift paths)
+     - 
+     - 
+     - 
+     - 
+   * - layout-7
+     - 2
+     - outline of release 1.2 (56% after placement repair), chains ordered by
+       clock leaf; whole sign-off, SIGNOFF PASS
+     - +30.5 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 16 edges 17 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - 62,284 synthesized, 69,123 placed, 1,660 hold buffers
+     - 11,359 (sign-off)
+   * - vt-3
+     - 2
+     - ECO on layout-7, whole sign-off, SIGNOFF PASS
+     - +12.1 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 
+     - 0
+     - 69,123 placed, 11,471 swapped
+     - 11,359 (sign-off)
+   * - views-4
+     - 2
+     - hand-off views of vt-3 with shift-mode models; views check passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -263,3 +305,11 @@ Records
   undecided, and the proof of the synthesized netlist against the RTL in parts
 * ``views-3.rst``: the cause of views-2's one arc, the timer setting that mends
   it and the views check that passes
+* ``hold-2.rst``: every shift path of layout-6 and layout-7 by the clock leaves
+  and gates of its flip-flops, and where the hold buffers came from
+* ``layout-7.rst``: the outline of release 1.2, the chain order by clock leaf,
+  the known risks read again, and the clock tree
+* ``vt-3.rst``: the threshold-voltage ECO on layout-7, its margin and what the
+  margin costs
+* ``views-4.rst``: the shift-mode timing views and the views check of release
+  1.2
