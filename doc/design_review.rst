@@ -243,3 +243,66 @@ to G9 came from the review. The plan and the RTL carry the fixes.
        request, so the qualification is unchanged and the data is still held
        stable while it is sampled.
      - sign-off ``crossings`` in layout-5
+
+Area recovery
+-------------
+
+The plan for release 1.2 (specification, Outline and Scan and test) keeps the
+RTL and the testbench of release 1.1 and changes the chain order and the
+outline. It was reviewed against the requirements and the specification before
+the flow changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The outline was sized from a routed figure that still held the clock
+       tree and the functional hold buffers, not at the rule's stage. A
+       one-point window on the stitched design would then fail while the
+       routed design sits about 1.7 points higher, and the row figures mixed
+       two values of n.
+     - high
+     - The area is taken after placement repair and before the tree, taps
+       included, which gives n = 616 and a die of 252.72 by 168.48 um. The
+       one-point window applies at that stage, and the routed figure is
+       recorded.
+     - ``make check-floorplan`` at the rule's stage, in CI: 55.92% on
+       layout-7, and release 1.1's outline fails it at 53.18%. Routed
+       utilization 56.64% (layout-7).
+   * - A2
+     - The expected hold buffers were wrong. The order touches only shift
+       paths, release 1.0 already needed 1,006 shift buffers with neighbours
+       within 10 ps, and the functional paths of release 1.1 carry 1,420
+       against 767.
+     - medium
+     - The expectation is about 1,000 shift buffers and 2,400 to 2,600 in all,
+       by class.
+     - ``scripts/hold_buffers.tcl`` and ``scripts/shift_paths.tcl`` by class,
+       before and after (hold-2): 396 shift buffers and 1,660 in all on
+       layout-7, against 4,633 and 6,053 on layout-6.
+   * - A3
+     - A gate's bank is not one clock arrival. A gate drives about 78
+       flip-flops on average through two or three buffer levels, so an order by
+       gate still hops from leaf to leaf inside a bank.
+     - medium
+     - The clock group is the leaf of every flip-flop, the leaves under one
+       gate are visited together, and the chains are ordered again after the
+       tree, before hold repair.
+     - Arrival difference between chain neighbours and shift buffers by class
+       (hold-2); scan shift check through every chain (layout-7).
+   * - A4
+     - The outline changes after the RTL freeze while the RTL stays the same,
+       and two die figures would stand as goals.
+     - medium
+     - The outline of releases 1.0 and 1.1 stays the ceiling in the locked
+       limits, the derived outline is the fixed outline of release 1.2 and is
+       only ever made smaller, and its die area is a goal in both sign-off
+       configurations.
+     - Locked die-area limit (44,790 um2) and the goal of 42,578.3 um2, in both
+       sign-off configurations of layout-7.

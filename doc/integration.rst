@@ -1,8 +1,11 @@
 Integration notes
 =================
 
-``mvs_engine`` is delivered as a hard macro of 259.20 by 172.80 um on ASAP7, for
-eight placements in the vision processor. Signals are routed on M2 to M7 inside
+``mvs_engine`` is delivered as a hard macro of 252.72 by 168.48 um on ASAP7
+(release 1.2), for eight placements in the vision processor. Releases 1.0 and
+1.1 had an outline of 259.20 by 172.80 um with the same edges for each
+interface; a processor that placed release 1.1 must place release 1.2 anew,
+with the pin positions below. Signals are routed on M2 to M7 inside
 the block, and M8 and M9 carry only the supply grid, which the processor
 continues over the block. Ports and registers are given in the Swansdown-MVS
 engine interface, and behaviour in the Swansdown-MVS engine specification.
@@ -33,9 +36,13 @@ the layout.
    * - constraints by mode
      - ``mvs_engine.func.sdc``, ``mvs_engine.shift.sdc``
      - the mode's constraints, written back with the clock tree built
-   * - timing model
+   * - timing model, mode ``func``
      - ``mvs_engine.SS.lib``, ``mvs_engine.TT.lib``, ``mvs_engine.FF.lib``
-     - one session a corner, mode ``func``
+     - one session a corner
+   * - timing model, mode ``shift``
+     - ``mvs_engine.shift.SS.lib``, ``mvs_engine.shift.TT.lib``,
+       ``mvs_engine.shift.FF.lib``
+     - one session a corner, with ``scan_en`` held at its loads
    * - parasitics
      - ``mvs_engine.SS.spef``, ``mvs_engine.TT.spef``, ``mvs_engine.FF.spef``
      - OpenROAD's extraction from the DEF with the platform's rules
@@ -49,6 +56,19 @@ router's own extraction gave 11% more capacitance and moved port arcs by up to
 three SPEF files hold the same values. In the written constraints each port
 delay is referred, by ``-reference_pin``, to the flip-flop whose clock arrival
 is nearest the mean of its clock, as the layout applied it.
+
+The shift models are written from the shift constraints, with the constant of
+``scan_en`` moved from the port to the loads of its buffer tree
+(``constraints/shift_views.sdc``). With the port held at 1, OpenSTA passes no
+rising clock edge through the kit's clock gates, because their only rising
+arc from ``CLK`` to ``GCLK`` is disabled in favour of a conditional arc when the
+test enable is constant, and 8,221 of 14,950 register clock pins were left
+without a clock. With the gates' test enables free, every flip-flop still selects
+its scan input, the resets stay held as in the mode, and ``scan_en`` keeps its
+setup and hold arcs against the gates' enable checks. Its timing to the
+flip-flops' scan enables, which changes between capture and shift, is in
+neither model. The functional inputs keep their data arcs in the shift models,
+which is pessimistic and harmless at 10 ns.
 
 The memories have typical timing only, and the block's constraints derate their
 arcs by 10% at every corner. Every timing model therefore rests on typical
@@ -82,17 +102,21 @@ of 0 on its own clock. An arc may be 2 ps optimistic or 8 ps pessimistic, and a
 pin shape may move by 1 nm. The models are timed with each gate input on its
 own arc, as a timer that reads Liberty times it; the layout tool's default,
 which times inputs on one net as switching together, made one hold arc 9.8 ps
-pessimistic in run views-2. In the views check on the final database of
-release 1.1 (run views-3), all 308 pins and 158 straps agreed, the clock tree
-arcs agreed within 0.12 ps, and all 602 arcs of each corner were within 0.81 ps
-of flat timing, the farthest the late arc of ``scan_out[3]`` at TT.
+pessimistic in run views-2. The shift models are compared in the same way
+with flat timing under the same shift constraints, and every arc of the
+``scan_`` ports must be present in both. In the views check on the final
+database of release 1.2 (run views-4), all 308 pins and 154 straps agreed, the
+clock tree arcs agreed within 0.12 ps, all 602 functional arcs of each corner
+were within 1.08 ps of flat timing (the early arc of ``tile_tready`` at FF),
+and all 604 shift arcs of each corner within 1.39 ps (the hold arc of
+``reg_req`` at SS), the 34 scan arcs among them.
 
 Pins
 ----
 
 Pins are 24 nm wide and 84 nm deep, on the die edge. The south edge holds the
 memory row and has no pins. Positions are distances along the edge from the
-south-west corner, taken from the final DEF (runs vt-1 and vt-2, which agree).
+south-west corner, taken from the final DEF of release 1.2 (run layout-7).
 
 .. list-table::
    :header-rows: 1
@@ -104,40 +128,40 @@ south-west corner, taken from the final DEF (runs vt-1 and vt-2, which agree).
    * - west
      - M4
      - ``tile_tdata[127:0]``
-     - y 45.132 to 74.796
+     - y 45.132 to 76.812
    * - west
      - M4
      - ``tile_tvalid``, ``tile_tready``, ``tile_tlast``, ``tile_tuser[2:0]``
-     - y 81.036 to 83.244
+     - y 87.660 to 113.004
    * - east
      - M4
      - ``res_tdata[63:0]``, ``res_tvalid``, ``res_tlast``, ``res_tready``
-     - y 87.180 to 93.516
+     - y 87.180 to 121.644
    * - east
      - M4
      - ``res_done``
-     - y 138.252
+     - y 133.548
    * - north
      - M5
      - ``clk``, ``scan_en``
-     - x 132.684, 134.316
+     - x 112.428, 151.116
    * - north
      - M5
      - ``scan_out[7:0]``
-     - x 74.316 to 75.276
+     - x 140.748 to 141.516
    * - north
      - M5
      - ``scan_in[7:0]``
-     - x 2.028 to 256.908
+     - x 2.028 to 250.668
    * - north
      - M5
      - ``rst_n``, ``reg_rst_n``
-     - x 193.836, 194.220
+     - x 188.268, 187.884
    * - north
      - M5
      - ``regclk``, ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[15:0]``,
        ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
-     - x 188.460 to 211.788
+     - x 184.428 to 195.276
 
 In all, 134 pins lie on the west edge, 68 on the east edge and 104 on the north
 edge.
@@ -148,10 +172,9 @@ Clocks
 ``clk`` (889 ps) and ``regclk`` (4 ns) are asynchronous to each other. The table
 gives the clock arrival at the block's sinks after its clock pin, nominal and
 without on-chip variation, from flat timing in the views check on the final
-database (runs views-2 and views-3, which agree). The
-latest sink includes the memories' clock pins, and the spread is the latest
-minus the earliest flip-flop. The models' clock tree arcs give the earliest
-flip-flop and the latest sink.
+database of release 1.2 (run views-4). The latest sink includes the memories'
+clock pins, and the spread is the latest minus the earliest flip-flop. The
+models' clock tree arcs give the earliest flip-flop and the latest sink.
 
 .. list-table::
    :header-rows: 1
@@ -165,46 +188,46 @@ flip-flop and the latest sink.
      - Spread (ps)
    * - ``clk``
      - SS
-     - 248.5
-     - 264.0
-     - 298.7
-     - 298.7
-     - 50.2
+     - 229.0
+     - 246.2
+     - 286.6
+     - 286.6
+     - 57.6
    * - ``clk``
      - TT
-     - 184.0
-     - 197.1
-     - 225.0
-     - 225.0
-     - 41.1
+     - 168.3
+     - 182.6
+     - 217.5
+     - 217.5
+     - 49.2
    * - ``clk``
      - FF
-     - 148.0
-     - 160.1
-     - 184.4
-     - 184.4
-     - 36.4
+     - 134.3
+     - 147.3
+     - 179.1
+     - 179.1
+     - 44.8
    * - ``regclk``
      - SS
-     - 44.2
-     - 46.1
-     - 47.9
-     - 47.9
-     - 3.7
+     - 39.6
+     - 41.8
+     - 44.0
+     - 44.0
+     - 4.5
    * - ``regclk``
      - TT
+     - 30.0
+     - 31.6
      - 33.3
-     - 34.7
-     - 36.0
-     - 36.0
-     - 2.7
+     - 33.3
+     - 3.4
    * - ``regclk``
      - FF
-     - 27.2
-     - 28.4
-     - 29.5
-     - 29.5
-     - 2.3
+     - 24.7
+     - 26.1
+     - 27.5
+     - 27.5
+     - 2.8
 
 Port budgets
 ------------
@@ -212,11 +235,11 @@ Port budgets
 Port delays count from the mean clock arrival at the block's flip-flops, so
 the processor's registers on these paths should be clocked near that time.
 Sign-off counts it with a ``BUFx2_ASAP7_75t_R`` driving the clock pin and read,
-in its clocks check of run vt-2 (release 1.1), 278.5, 206.7 and 166.9 ps on
-``clk`` and 63.1, 45.9 and 36.1 ps on ``regclk`` at SS, TT and FF, with a skew
-among the flip-flops of 33.8, 29.2 and 28.4 ps on ``clk`` and 0.6 to 0.8 ps on
-``regclk``. Release 1.0 read 228.0, 169.1 and 136.1 ps on ``clk``; the register
-clock gates and their subtrees add a level to every branch. The mean column above has no
+in its clocks check of layout-7 (release 1.2), 260.4, 192.0 and 154.0 ps on
+``clk`` and 58.5, 42.6 and 33.7 ps on ``regclk`` at SS, TT and FF, with a skew
+among the flip-flops of 41.4, 38.5 and 36.8 ps on ``clk`` and 0.9 to 1.2 ps on
+``regclk``. Release 1.1 read 278.5, 206.7 and 166.9 ps on ``clk``, and release
+1.0 228.0, 169.1 and 136.1 ps. The mean column above has no
 driver. The block was closed with a ``BUFx2_ASAP7_75t_R`` driver
 on every input and 5 fF on every output, and with clock uncertainties of 27 ps
 (setup) and 8 ps (hold) on ``clk`` and 120 ps and 8 ps on ``regclk``. The
@@ -303,16 +326,16 @@ the block's origin.
      - VSS centres (um)
      - VDD centres (um)
    * - M9
-     - vertical, y 1.071 to 171.729
+     - vertical, from y 1.071 to 167.409 (VSS) and 168.080 (VDD)
      - 1.6
      - 5.4
-     - x = 3.12 + 5.4 k, 48 straps
-     - x = 5.82 + 5.4 k, 47 straps
+     - x = 3.12 + 5.4 k, 46 straps
+     - x = 5.82 + 5.4 k, 46 straps
    * - M8
      - horizontal
      - 1.6
      - 5.4
-     - y = 2.58 + 5.4 k, 32 straps
+     - y = 2.58 + 5.4 k, 31 straps
      - y = 5.28 + 5.4 k, 31 straps
 
 The block is fed at the bump sites of the processor, a 50 um staggered array for
@@ -328,15 +351,16 @@ each rail, each point on the nearest M9 strap of its rail.
      - 27.42, 76.02, 124.62, 173.22, 227.22
      - 25, 75, 125
    * - VSS
-     - 51.72, 100.32, 148.92, 197.52, 251.52
+     - 51.72, 100.32, 148.92, 197.52, 246.12
      - 50, 100, 150
 
 Static drop is limited to 2% of the supply on each rail, from the bumps to the
-cells. Fed at these points, the block dropped 0.84% on VDD and 0.86% on VSS in
-the whole sign-off run of the final database (run vt-2), so the processor's grid
-may drop at most 1.16% on VDD and 1.14% on VSS between the bumps and the feed
-points. Release 1.0 dropped 1.26% and 1.15%, and a processor that keeps release
-1.0's share (0.74% and 0.85%) stays within the limit with either release.
+cells. Fed at these points, the block dropped 0.84% on VDD and 0.81% on VSS in
+the whole sign-off run of the final database of release 1.2 (run vt-3), so the
+processor's grid may drop at most 1.16% on VDD and 1.19% on VSS between the
+bumps and the feed points. Release 1.1 dropped 0.84% and 0.86%, and release 1.0
+1.26% and 1.15%, so a processor that keeps release 1.0's share (0.74% and
+0.85%) stays within the limit with any release.
 
 .. list-table::
    :header-rows: 1
@@ -344,12 +368,15 @@ points. Release 1.0 dropped 1.26% and 1.15%, and a processor that keeps release
    * - Figure
      - Value
    * - power on the workload, TT
-     - 30.19 mW, of which 3.83 mW in the memories (43.68 mW in release 1.0)
+     - 29.85 mW, of which 3.83 mW in the memories and 5.47 mW in the clock tree
+       (30.19 mW in release 1.1, 43.68 mW in release 1.0)
    * - leakage, TT
-     - 1.199 mW, of which 1.160 mW in the memories and 0.039 mW in the
-       standard cells (1.193 mW in release 1.0)
+     - 1.195 mW, of which 1.160 mW in the memories and 0.035 mW in the
+       standard cells (1.199 mW in release 1.1)
    * - threshold-voltage mix, placed logic cells
-     - RVT 60,270 (82.1%), LVT 12,106 (16.5%), SLVT 1,009 (1.4%)
+     - RVT 56,234 (81.4%), LVT 11,909 (17.2%), SLVT 980 (1.4%)
+   * - clock insertion at SS and skew among flip-flops, ``clk``
+     - 250.7 to 292.1 ps, skew 41.4 ps (sign-off clocks check, run layout-7)
 
 Test
 ----
@@ -383,11 +410,14 @@ capture cycle (``scan_en`` low) each register gate opens only where its enable,
 formed from the flip-flops' shifted-in state, is true, so a pattern generator
 must model the gates as enables of their banks; the enables are listed in the
 specification (Register clock gating). Every flip-flop except the synchronizer
-stages is on one of eight chains, between ``scan_in[i]`` and ``scan_out[i]``, in
-the order of placement. The scan flip-flops of the library have only an
-inverted output, so each stage inverts, and a chain of odd length inverts from
-input to output. Lengths are from the chain tracer (``scripts/scan_chains.py``)
-on the final netlist (run vt-2), 14,882 scan flip-flops in all.
+stages is on one of eight chains, between ``scan_in[i]`` and ``scan_out[i]``.
+Within a chain the flip-flops of one leaf of the clock tree are neighbours, the
+leaves behind one clock gate follow each other, and the chain follows the
+placement between them, so the order changes with every layout. The scan
+flip-flops of the library have only an inverted output, so each stage inverts,
+and the buffers that repair puts on a chain may add an inversion. Lengths and
+polarity are from the chain tracer (``scripts/scan_chains.py``) on the final
+netlist of release 1.2 (run layout-7), 14,882 scan flip-flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -400,10 +430,14 @@ on the final netlist (run vt-2), 14,882 scan flip-flops in all.
      - ``clk``
      - 2,113
      - yes
-   * - 1 to 6
+   * - 1 to 3, 6
      - ``clk``
      - 2,114 each
      - no
+   * - 4, 5
+     - ``clk``
+     - 2,114 each
+     - yes
    * - 7
      - ``regclk``
      - 85

@@ -740,9 +740,14 @@ is performed. Both flags clear when the next run starts.
 Scan and test
 -------------
 
-All flip-flops except the synchronizer stages are scan flip-flops, stitched by
-placement into eight chains of one clock each (seven on ``clk``, one on
-``regclk``), between ``scan_in[i]`` and ``scan_out[i]``. In the RTL the scan
+All flip-flops except the synchronizer stages are scan flip-flops in eight
+chains of one clock each (seven on ``clk`` whose lengths differ by one flip-flop
+at most, one on ``regclk``), between ``scan_in[i]`` and ``scan_out[i]``. The
+chains are stitched after placement by clock gate and location, and ordered
+again once the clock tree is built, before hold repair. The flip-flops of one
+leaf of the tree are then neighbours, the leaves behind one clock gate follow
+each other, and the gates' banks and the free leaves are visited in bands of 20
+rows by their centres, so that a chain still follows the placement. In the RTL the scan
 outputs are tied low, so that the port list never changes. In ``shift`` mode
 ``scan_en`` is 1, both clocks run at 100 MHz, the clock gates are enabled through
 their test enable, and both resets are held inactive.
@@ -992,9 +997,13 @@ and their areas higher where it sized gates up. The layout adds these cells:
 Outline
 ~~~~~~~
 
-The outline is frozen with the RTL. The core is sized at 56% utilization from the
-placed area of the frozen RTL, with scan flip-flops and before the clock tree
-(layout run layout-3).
+The core is sized at 56% utilization of the placed design with scan flip-flops,
+after placement repair and before the clock tree, memories and taps included.
+Releases 1.0 and 1.1 keep the outline derived for the RTL as first frozen, 259.20
+by 172.80 um (44,790 um2), and that outline stays the ceiling of the die area.
+The register clock gates of release 1.1 took logic area out, so release 1.2
+derives its outline from release 1.1's area at the rule's stage (layout run
+layout-6, after placement repair).
 
 .. list-table::
    :header-rows: 1
@@ -1002,28 +1011,32 @@ placed area of the frozen RTL, with scan flip-flops and before the clock tree
    * - Item
      - Area (um2)
    * - nine memories: 8 x 16.72 x 84.00 + 16.72 x 42.00
-     - 11,938
-   * - standard cells, placed with scan (74,980 synthesized cells)
-     - 12,442
+     - 11,938.1
+   * - standard cells after placement repair, with scan and port buffers
+     - 11,076.3
+   * - taps and row ends
+     - 212.2
    * - total / 0.56
-     - 43,536
+     - 41,476
 
 With 0.27 um rows, 1.62 um margins at the sides and 1.08 um at the bottom and top,
-a 3:2 die of n rows has a core of 0.10935 n^2 um2. The least n that gives 43,536
-um2 and a whole number of 0.054 um sites across is 632. The core is 255.96 by
-170.64 um (43,677 um2, 55.8% placed) and the die 259.20 by 172.80 um. The trial
-outline before the freeze, 254.34 by 169.56 um, came from the synthesized area.
+a 3:2 die of n rows has a core of 0.405 n by 0.27 n um. The width is a whole number
+of 0.054 um sites only for an even n. The least even n that gives 41,476 um2 is
+616, so the core is 249.48 by 166.32 um (41,494 um2) and the die 252.72 by 168.48
+um (42,578 um2), 4.9% under release 1.1. The die of release 1.2 is never grown.
+The clock tree and hold repair add about one point, so the routed design sits
+near 57%.
 
 Memory row
 ~~~~~~~~~~
 
-The memories are 84 um tall (42 um for ``u_ref``), so the 170.6 um core holds one
-row of them along the south edge, with about 86 um of logic above. Their pins lie on
+The memories are 84 um tall (42 um for ``u_ref``), so the 166.3 um core holds one
+row of them along the south edge, with about 82 um of logic above. Their pins lie on
 one long side, on M4, with the read data in the lowest 37 um. The two memories of a
 pair face each other across a 12 um channel (MY on the left, R0 on the right), which
 holds the pair's address, data and hold-repair cells; ``u_ref`` faces east into an
 8 um channel. The 150.5 um of memories and 56 um of channels leave three gaps of
-16.5 um between the backs of the pairs, of which 2 um on each back is kept free of
+14.33 um between the backs of the pairs, of which 2 um on each back is kept free of
 cells.
 
 Pipe and margins
@@ -1034,10 +1047,12 @@ The sample pipe uses 20 of its 22 cycles. Hold on the memory inputs needs about
 tree's leaves, so each memory is clocked with the registers that drive it. Hold
 repair keeps a margin of 25 ps on the memory inputs and 15 ps elsewhere, 5 ps
 over the routed margin, which leaves room for the threshold swaps of the leakage
-recovery. The scan shift paths, whose natural slack is 15 to 30 ps, needed few
-buffers while every register hung on the free tree (1,773 hold buffers and
-delay cells in layout-4). With the register gates, chains stitched by placement
-run between gated subtrees and free leaves, and layout-6 has 6,053.
+recovery. A shift path between two leaves pays in its hold check for the
+early and late spread of the clock path that its flip-flops do not share, about
+11 ps between two gates and 16 ps between a gated and a free leaf, against 0.2 ps
+on one leaf. Chains stitched by placement alone ran across gates, and layout-6
+had 6,053 hold buffers and delay cells, 4,633 of them on shift paths. With the
+chains ordered by leaf, layout-7 has 1,660, 396 of them on shift paths.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
