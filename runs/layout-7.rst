@@ -196,6 +196,19 @@ the mean fell by 18 ps. Port registers stay
 within 12.0 ps of the mean (limit 44.5 ps), and the largest clock slew at a
 register is 33.3 ps at TT (limit 60 ps).
 
+Clock gating checks
+-------------------
+
+``make gating-slack``, on OpenROAD's extraction of the routed DEF with the
+functional constraints::
+
+  gating slack SS setup register: 189 enables, worst 158.1 ps at u_ref_window.u_gate_head.u_icg/ENA
+  gating slack SS setup memory: 9 enables, worst 238.7 ps at u_hyp_red.u_clock_gate.u_icg/ENA
+  gating slack FF hold register: 189 enables, worst 92.8 ps at u_reg_file.u_gate_access.u_icg/ENA
+  gating slack FF hold memory: 9 enables, worst 60.4 ps at u_src_v1_even.u_clock_gate.u_icg/ENA
+
+Layout-6 had 181.1, 246.6, 95.6 and 76.4 ps in the same order.
+
 Not checked
 -----------
 
