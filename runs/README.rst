@@ -265,6 +265,17 @@ The records below the table give the reports, the diagnosis and the fix.
      - 
      - 
      - 
+   * - release-1.2
+     - 2
+     - clean rebuild of commit ``8df5350``, both sign-off runs under the release
+       bars, views check and proofs; the same final layout as layout-7
+     - +30.5, +12.1 after ECO (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 
+     - 0
+     - 69,123 placed
+     - 11,359 (sign-off)
 
 Records
 -------
@@ -313,3 +324,5 @@ Records
   margin costs
 * ``views-4.rst``: the shift-mode timing views and the views check of release
   1.2
+* ``release-1.2.rst``: ``make signoff`` under the release bars from a clean
+  checkout of release 1.2, with the views and the proofs in the same build
