@@ -1,6 +1,6 @@
 # threshold-voltage ECO on the final database, run by laypnr
 # This file is read before pnr.mk, which sets PNR_RUN and the flow's exports.
-PNR_DIR ?= build/mvs_engine/pnr
+PNR_DIR ?= $(BUILD_DIR)/pnr
 VT_MIX_DEF ?= $(PNR_DIR)/10_vt.def
 VT_MIX_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef

@@ -2,8 +2,8 @@
 PNR ?= laypnr
 PNR_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-PNR_DIR ?= build/mvs_engine/pnr
-SYNTH_DIR ?= build/mvs_engine/synth
+PNR_DIR ?= $(BUILD_DIR)/pnr
+SYNTH_DIR ?= $(BUILD_DIR)/synth
 PNR_NETLIST ?= $(SYNTH_DIR)/mvs_engine.v
 PNR_SDC ?= constraints/func.sdc
 

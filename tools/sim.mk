@@ -2,7 +2,7 @@
 SIM ?= poppy
 SIM_THREADS ?= 4
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD_DIR)/checks
 
 # one run: SIM_FILES lists the sources, SIM_ARGS holds plusargs and more
 # Netlists run without their cells' specify blocks, since the cell models are
@@ -36,14 +36,14 @@ $(CELL_MODELS): scripts/cell_models.py tools/sim.mk
 cell-models: $(CELL_MODELS)
 
 # scan shift through every chain of a stitched netlist
-SCAN_NETLIST ?= $(or $(PLACE_NETLIST),build/mvs_engine/pnr/5_stitch.v)
+SCAN_NETLIST ?= $(or $(PLACE_NETLIST),$(BUILD_DIR)/pnr/5_stitch.v)
 scan-shift: $(CELL_MODELS)
 	scripts/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift $(CELL_MODELS)
 
 # reset of every control output, on the RTL and on a netlist
 # RESET_X_RTL may name a copy of the RTL folder. Only the testbench's closing
 # line passes a run, so a crash or a missing file fails it too.
-SYNTH_DIR ?= build/mvs_engine/synth
+SYNTH_DIR ?= $(BUILD_DIR)/synth
 RESET_X_RTL ?= rtl
 RESET_X_NETLIST ?= $(SYNTH_DIR)/mvs_engine.v
 RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
@@ -80,7 +80,7 @@ reset-x-netlist: $(CELL_MODELS)
 # the bench rejects X that the cells' pessimism spreads from unreset registers.
 # The activity file escapes dots and dollars in cell names, which the layout
 # keeps bare, so they are unescaped for the power analysis.
-POWER_NETLIST ?= build/mvs_engine/pnr/9_final.v
+POWER_NETLIST ?= $(BUILD_DIR)/pnr/9_final.v
 POWER_DIR ?= $(CHECKS_DIR)/power
 
 .PHONY: power-activity

@@ -8,9 +8,9 @@ EQCHECK_WALL ?= 1800
 
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
-SYNTH_DIR ?= build/mvs_engine/synth
+SYNTH_DIR ?= $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/mvs_engine.v
-EQCHECK_DIR ?= build/mvs_engine/eqcheck
+EQCHECK_DIR ?= $(BUILD_DIR)/eqcheck
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

@@ -2,7 +2,7 @@
 # VIEWS_SOURCE is the stem of the final database, netlist, DEF and GDS, after the
 # threshold-voltage ECO.
 VIEWS_SOURCE ?= $(PNR_DIR)/10_vt
-VIEWS_DIR ?= build/mvs_engine/views
+VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_CORNERS := SS TT FF
 STA ?= sta
