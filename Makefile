@@ -1,5 +1,20 @@
 .DEFAULT_GOAL := all
 
+# Speed grades of the block: the base grade at 889 ps and the fast grade at
+# 800 ps. GRADE picks one; each has its own build folder and sign-off
+# configurations, signoff/GRADE.toml and signoff/GRADE_vt.toml. The constraints
+# read the clk period from CLK_PERIOD_PS, which every step of a build inherits.
+GRADES := mvs_engine mvs_engine_fast
+GRADE ?= mvs_engine
+CLK_PERIOD_PS_mvs_engine := 889
+CLK_PERIOD_PS_mvs_engine_fast := 800
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+export GRADE
+export CLK_PERIOD_PS := $(CLK_PERIOD_PS_$(GRADE))
+export BUILD_DIR := build/$(GRADE)
+
 include $(sort $(wildcard tools/*.mk))
 
 PYTHON ?= python3
@@ -8,12 +23,12 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SIGNOFF_CONFIG := signoff/mvs_engine.toml
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
 
 # the placed and stitched design, as DEF and netlist, from the layout flow
-PNR_DIR ?= build/mvs_engine/pnr
+PNR_DIR ?= $(BUILD_DIR)/pnr
 PLACE_DEF ?= $(PNR_DIR)/5_stitch.def
 PLACE_NETLIST ?= $(PNR_DIR)/5_stitch.v
 REPAIR_DEF ?= $(PNR_DIR)/6_repair.def
@@ -33,7 +48,7 @@ signoff-early: place
 # own checks on the final layout and the sign-off run
 FINAL_DEF ?= $(PNR_DIR)/9_final.def
 FINAL_NETLIST ?= $(PNR_DIR)/9_final.v
-SIGNOFF_RUN ?= $(SIGNOFF_DIR)/mvs_engine
+SIGNOFF_RUN ?= $(SIGNOFF_DIR)/$(GRADE)
 OWN_CHECKS := scan-shift reset-x check-floorplan-final memory-power
 
 .PHONY: check-floorplan-final memory-power own-checks gating-slack shift-paths clock-table slack-table pictures
@@ -77,23 +92,30 @@ slack-table:
 
 # Sign-off of the closed layout and of its threshold-voltage ECO, each followed
 # by the own checks; every step runs even when one before it fails.
-VT_CONFIG := signoff/mvs_engine_vt.toml
+VT_CONFIG := signoff/$(GRADE)_vt.toml
 VT_DEF := $(PNR_DIR)/10_vt.def
 VT_NETLIST := $(PNR_DIR)/10_vt.v
 
-signoff: synth layout eco-vt
+# Both grades, one after the other, or side by side with make -j2.
+.PHONY: signoff-grade $(addprefix signoff-,$(GRADES))
+signoff: $(addprefix signoff-,$(GRADES))
+
+$(addprefix signoff-,$(GRADES)): signoff-%:
+	$(MAKE) --no-print-directory signoff-grade GRADE=$*
+
+signoff-grade: synth layout eco-vt
 	status=0; \
 	SCAN_EN_FREE=0 $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	SCAN_EN_FREE=0 $(SIGNOFF) run $(VT_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory vt-mix VT_MIX_DEF=$(VT_DEF) || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(VT_DEF) FINAL_NETLIST=$(VT_NETLIST) \
-	  SIGNOFF_RUN=$(SIGNOFF_DIR)/mvs_engine_vt || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; fi; \
+	  SIGNOFF_RUN=$(SIGNOFF_DIR)/$(GRADE)_vt || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff, $(GRADE): FAIL"; fi; \
 	exit $$status
 
 # placement picture by unit, and the routed layout
-PICTURE_DIR ?= build/mvs_engine/pictures
+PICTURE_DIR ?= $(BUILD_DIR)/pictures
 pictures: $(FINAL_DEF)
 	mkdir -p $(PICTURE_DIR)
 	$(PYTHON) scripts/unit_cells.py $(FINAL_NETLIST) --instances $(PICTURE_DIR)/units.txt --csv $(PICTURE_DIR)/units.csv

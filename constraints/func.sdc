@@ -1,6 +1,11 @@
-set clk_period 889
+# The clk period is the speed grade's, in ps: 889 for the base grade and 800
+# for the fast grade. Crossings and resets are bounded to one such period.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "CLK_PERIOD_PS is not set: the speed grade's clk period in ps"
+}
+set clk_period $::env(CLK_PERIOD_PS)
 set regclk_period 4000
-set crossing_bound 889
+set crossing_bound $clk_period
 
 # clocks
 create_clock -name clk -period $clk_period [get_ports clk]

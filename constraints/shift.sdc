@@ -1,6 +1,12 @@
 set shift_period 10000
 set port_budget [expr {0.3 * $shift_period}]
-set crossing_bound 889
+
+# Crossings and resets keep the bound of the functional mode, one clk period of
+# the speed grade in ps.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "CLK_PERIOD_PS is not set: the speed grade's clk period in ps"
+}
+set crossing_bound $::env(CLK_PERIOD_PS)
 
 # clocks, both from the tester
 create_clock -name clk -period $shift_period [get_ports clk]

@@ -1,0 +1,24 @@
+include = ["signoff/mvs_engine_fast.limits.toml", "signoff/mvs_engine.common.toml"]
+# the design of the base grade with clk at 800 ps, so that the power workload
+# runs at the grade's functional period
+design = "designs/mvs_engine_fast.json"
+
+[vars]
+build = "build/mvs_engine_fast"
+
+[files]
+synth = "$build/synth/mvs_engine.v"
+def = "$build/pnr/9_final.def"
+gds = "$build/pnr/9_final.gds"
+
+# The constraints read the speed grade's clk period in ps, which also sets the
+# crossing and reset bounds in both modes.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "800" }
