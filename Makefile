@@ -114,6 +114,13 @@ signoff-grade: synth layout eco-vt
 	if [ $$status -ne 0 ]; then echo "make signoff, $(GRADE): FAIL"; fi; \
 	exit $$status
 
+# The base grade rebuilds release 1.2: its final DEFs against the digests of
+# release 1.2's own build (sha256sum 9_final.def 10_vt.def in a build of 8df5350).
+.PHONY: release-1.2-compare
+release-1.2-compare:
+	test "$(GRADE)" = mvs_engine
+	cd $(PNR_DIR) && sha256sum --check --strict $(CURDIR)/runs/release-1.2.sha256
+
 # placement picture by unit, and the routed layout
 PICTURE_DIR ?= $(BUILD_DIR)/pictures
 pictures: $(FINAL_DEF)
