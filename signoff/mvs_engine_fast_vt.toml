@@ -3,6 +3,10 @@ include = ["signoff/mvs_engine_fast.limits.toml", "signoff/mvs_engine.common.tom
 # runs at the grade's functional period
 design = "designs/mvs_engine_fast.json"
 
+# The gate-level runs on the final netlist of about 70,000 cells take up to 15
+# minutes each, near the default time-out of 20, so every time-out is doubled.
+patience = 2
+
 [vars]
 synth = "build/mvs_engine_fast/synth"
 pnr = "build/mvs_engine_fast/pnr"

@@ -1,6 +1,10 @@
 include = ["signoff/mvs_engine.limits.toml", "signoff/mvs_engine.common.toml"]
 design = "design.json"
 
+# The gate-level runs on the final netlist of about 70,000 cells take up to 15
+# minutes each, near the default time-out of 20, so every time-out is doubled.
+patience = 2
+
 [vars]
 synth = "build/mvs_engine/synth"
 pnr = "build/mvs_engine/pnr"
