@@ -1,9 +1,10 @@
 include = ["signoff/mvs_engine.limits.toml", "signoff/mvs_engine.common.toml"]
 design = "design.json"
 
-# The gate-level runs on the final netlist of about 70,000 cells take up to 15
-# minutes each, near the default time-out of 20, so every time-out is doubled.
-patience = 2
+# Gate-level runs on the final netlist of about 70,000 cells take 14 to 27 times
+# as long as on the synthesized netlist: up to 15 minutes each, and over 20 for
+# the longest test, which is the default time-out. Every time-out is tripled.
+patience = 3
 
 [vars]
 build = "build/mvs_engine"
