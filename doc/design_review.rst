@@ -306,3 +306,61 @@ the flow changed.
        configurations.
      - Locked die-area limit (44,790 um2) and the goal of 42,578.3 um2, in both
        sign-off configurations of layout-7.
+
+Speed grade of 1.25 GHz
+-----------------------
+
+The plan for release 1.3 (specification, Speed grades) adds the fast grade at
+800 ps with the same RTL, testbench and outline. It was reviewed against the
+requirements and the specification before the constraints and the build
+changed. The IDs of this section are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The shift constraints keep their own 889 ps bound on both crossings and
+       both resets. The locked bound on the longest ``set_max_delay`` is 0.8
+       ns in every mode, so the shift mode fails it and both fast
+       configurations fail sign-off.
+     - medium
+     - Both modes take the crossing and reset bounds from the grade's
+       functional period, ``CLK_PERIOD_PS``, which each configuration sets
+       per mode.
+     - Sign-off ``sdc`` items ``limits/func`` and ``limits/shift`` of both
+       fast configurations, with the figure ``max_delays_ns`` at 0.8 (runs
+       fast-2 and release-1.3).
+   * - S2
+     - The power workload runs at 889 ps, the period of the design file, and
+       sign-off fails a workload clock more than 1% slower than the ``func``
+       period. Setting 800 ps in the design file fails the base grade instead.
+     - medium
+     - The fast configurations name a design file of their own,
+       ``designs/mvs_engine_fast.json``, which differs from ``design.json``
+       only in the ``clk`` period, so the workload runs at 800 ps there.
+     - Sign-off ``power`` of both fast configurations, which reports the
+       workload's ``clk`` at 0.8 ns against the mode's 0.8 ns (run fast-2).
+   * - S3
+     - The static drop of the fast grade is added to a processor share that
+       was set against the base grade's drop, and the sum passes 2%.
+     - medium
+     - The integration notes give each grade its own share of the 2%, the
+       fast grade's budgeted at its power goal of 38.9 mW.
+     - Sign-off ``ir`` of the fast configurations and the table of shares by
+       grade in the integration notes.
+   * - S4
+     - A second locked limits file makes the lock check fail on the released
+       commits, which lack it, so their ``make signoff`` no longer passes.
+     - medium
+     - The base grade of release 1.3 rebuilds release 1.2, its final DEFs
+       compared byte for byte with release 1.2's own build. The README says
+       that the released commits still build their layouts and that their
+       sign-off now fails the lock check.
+     - ``make release-1.2-compare`` in the release run of 1.3, against the
+       digests of a build of ``8df5350``.

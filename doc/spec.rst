@@ -1071,3 +1071,92 @@ LVT 16.5% and SLVT 1.4%, and leakage at TT on the workload is 1.199 mW, of which
 0.039 mW is in the standard cells (0.088 mW before) and 1.160 mW in the
 memories. Release 1.0 (runs layout-4 and vt-1) went from RVT 72.9% and SLVT
 6.9% to RVT 84.5% and SLVT 1.0%, and to 1.193 mW.
+
+Speed grades
+------------
+
+The block has two speed grades built from the same RTL, testbench, outline,
+memory row, pins and power grid. The base grade ``mvs_engine`` runs ``clk`` at
+889 ps. The fast grade ``mvs_engine_fast`` runs it at 800 ps (1.25 GHz) at SS,
+0.63 V and 100 C. Every other clock and port figure is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base grade
+     - Fast grade
+   * - ``clk`` period, mode ``func``
+     - 889 ps
+     - 800 ps
+   * - setup / hold uncertainty of ``clk``
+     - 27 / 8 ps
+     - 27 / 8 ps
+   * - ``regclk`` period, uncertainty
+     - 4 ns, 120 / 8 ps
+     - 4 ns, 120 / 8 ps
+   * - mode ``shift``, both clocks
+     - 10 ns
+     - 10 ns
+   * - crossing and reset bounds, both modes
+     - 889 ps
+     - 800 ps
+   * - tile stream, result stream and done flag, register port
+     - 360 ps, 445 ps, 1.8 ns
+     - 360 ps, 445 ps, 1.8 ns
+   * - scan ports, mode ``func``
+     - 30% of the period
+     - 30% of the period
+   * - power at TT on the workload (goal)
+     - 35.0 mW
+     - 38.9 mW
+   * - time per pixel on the workload (273.42 cycles)
+     - 243.1 ns
+     - 218.7 ns
+
+The constraints take the ``clk`` period from ``CLK_PERIOD_PS``, which the build
+sets for the grade (``make GRADE=mvs_engine_fast``) and each sign-off
+configuration sets per mode. The bounds on the crossings and resets are one
+functional ``clk`` period in both modes, because the limit on the longest
+``set_max_delay`` holds in every mode. The port budgets stay absolute, since
+the delay to the neighbouring blocks does not shrink with the clock. Inside
+the block, a tile input then leaves 413 ps and ``res_tready`` 328 ps, less the
+derates. The power goal keeps the energy per cycle of the base grade (35.0 mW
+x 889 / 800), and the workload of the fast grade runs at 800 ps.
+
+Closure of the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed at 800 ps, the routed layout of the base grade misses setup by 58.5 ps
+at 768 endpoints, all on register paths in the sample lanes, the NCC score,
+the homography setup and the ``res_tready`` inputs (run fast-1). The paths
+hold 18 to 23 levels of logic and 4 to 9 ps of wire. Threshold voltage alone
+does not close them on that layout: with every logic cell on SLVT, 44
+endpoints still fail at up to -21.5 ps. The fast grade is therefore
+synthesized at 800 ps with the same three Vt libraries and laid out by the
+same flow, whose repairs size and swap cells against the shorter period.
+
+The outline rule holds at 56% within one point after placement repair, which
+leaves at most about 446 um2 of standard-cell area over the base grade's
+23,205 um2 at that stage. The fast grade uses 153 um2 of it (56.29%). SLVT
+must stay at or under 35% of the logic cells at every stage, since the
+leakage-recovery ECO only swaps toward RVT. The fast grade reaches 16.1% at
+the routed layout and 3.6% after the ECO.
+
+The clock tree is built as in the base grade. On layout-7 the 41.4 ps of skew
+among the ``clk`` flip-flops at SS came from a late tail under the read data
+gates of the source fetch, whose long clock nets in the channels between the
+memories are detoured by the router, and from a shallower tree whose free
+branches of different depth arrive up to 4.7 ps apart (run skew-1). On the
+fast grade's own placement the skew is 24.2 ps (274.7 to 298.9 ps). A tree
+whose nets were bounded to 60 um removed the detoured tail but grew two levels
+deeper, and gave 23.5 ps for 20 ps more insertion, 11 ps less setup slack and
+441 more hold cells, so it was not taken.
+
+Hold repair at FF meets faster paths in the fast grade. Its routed layout has
+2,116 hold buffers and delay cells against 1,660 in layout-7: 1,091 on
+functional register paths, 524 at the memory inputs and 501 on shift paths.
+
+The static drop on the same grid rises with the current. The share of the 2%
+limit that each grade leaves to the processor's grid is given in the
+integration notes.
