@@ -442,3 +442,91 @@ netlist of release 1.2 (run layout-7), 14,882 scan flip-flops in all.
      - ``regclk``
      - 85
      - yes
+
+Fast grade
+----------
+
+``mvs_engine_fast`` runs ``clk`` at 800 ps with the same outline, pins, straps,
+feed points and port budgets as ``mvs_engine``. Its views are written by
+``make views GRADE=mvs_engine_fast`` into ``build/mvs_engine_fast/views``
+under the same file, library and cell names, so a processor that uses both
+grades must keep the two sets of views apart. The checks of its views on the
+final database after the ECO passed: all 308 pins and 154 straps agreed, the
+602 functional arcs of each corner were within 0.85 ps of flat timing, the
+604 shift arcs within 0.85 ps with all 34 scan arcs present, and the clock
+tree arcs within 0.07 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest flip-flop (ps)
+     - Mean of flip-flops (ps)
+     - Latest flip-flop (ps)
+     - Latest sink (ps)
+   * - ``clk``
+     - SS
+     - 252.4
+     - 269.4
+     - 292.1
+     - 292.9
+   * - ``clk``
+     - TT
+     - 188.1
+     - 201.7
+     - 218.9
+     - 218.9
+   * - ``clk``
+     - FF
+     - 151.4
+     - 164.2
+     - 178.9
+     - 178.9
+   * - ``regclk``
+     - SS
+     - 45.8
+     - 47.6
+     - 49.5
+     - 49.5
+
+These are nominal arrivals without a driver on the clock pin, from flat timing
+in the views check. With the ``BUFx2_ASAP7_75t_R`` driver of the constraints,
+sign-off reads a mean ``clk`` arrival of 284.0, 211.5 and 171.1 ps at SS, TT
+and FF, and a skew among the flip-flops of 24.2, 20.3 and 19.6 ps. Port
+delays count from that mean, as in the base grade. The budgets of the tile
+stream, the result stream and the register port are the base grade's in
+picoseconds. The scan ports on ``clk`` get 240 ps (30% of 800 ps) in mode
+``func``, and the paths of ``rst_n`` and ``reg_rst_n`` inside the block are
+bounded to 800 ps in both modes.
+
+Static drop
+~~~~~~~~~~~
+
+The block's drop and the processor's grid share the 2% limit on each rail.
+Each grade's share is its drop in the whole sign-off run, scaled with the
+total power to the grade's power goal, and the processor's grid may drop the
+rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Drop in sign-off, VDD / VSS
+     - Power in that run
+     - Share at the power goal, VDD / VSS
+     - Left to the processor, VDD / VSS
+   * - ``mvs_engine``
+     - 0.84% / 0.81%
+     - 29.85 mW
+     - 0.99% / 0.95% at 35.0 mW
+     - 1.01% / 1.05%
+   * - ``mvs_engine_fast``
+     - 1.10% / 1.19%
+     - 34.42 mW
+     - 1.24% / 1.35% at 38.9 mW
+     - 0.76% / 0.65%
+
+A processor that may carry either grade keeps its grid within 0.76% on VDD and
+0.65% on VSS. The release 1.2 figures above (1.16% and 1.19%) hold only for the
+base grade at its measured power.

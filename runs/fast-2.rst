@@ -7,8 +7,8 @@ libraries and laid out by the flow of release 1.2 in its outline, with
 The flow is unchanged: only ``CLK_PERIOD_PS`` differs, and with it the bounds
 on the crossings and resets. The run at commit ``fe29f29`` was judged by the
 whole sign-off run, and the same final DEFs, rebuilt at ``ca27856`` byte for
-byte, by the ``--record`` runs that wrote the fast rows of
-``runs/signoff.csv``::
+byte, by a whole run with ``--record``. The rows of ``runs/signoff.csv`` come
+from the release run (``runs/release-1.3.rst``)::
 
   PASS  slack        42 of 42 items passed, 1491 s
   PASS  gatesim      18 of 18 items passed, 3741 s
