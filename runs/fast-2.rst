@@ -111,6 +111,38 @@ The faster SLVT and LVT cells on the repaired paths shorten their early delays
 too, so hold repair at FF pads more of them. Most of the added cells are
 HB1xp67 and BUFx2 in RVT.
 
+SLVT stays under its limit of 35% of the logic cells at every stage
+(``scripts/vt_mix.tcl`` on each stage's DEF, in the release run's build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Logic cells
+     - RVT
+     - LVT
+     - SLVT
+   * - placement (4_place)
+     - 67,507
+     - 70.1%
+     - 22.8%
+     - 7.1%
+   * - placement repair (6_repair)
+     - 67,884
+     - 60.6%
+     - 23.5%
+     - 16.0%
+   * - routed (9_final)
+     - 70,827
+     - 62.0%
+     - 22.0%
+     - 16.1%
+   * - after the leakage-recovery ECO (10_vt)
+     - 70,827
+     - 75.7%
+     - 20.7%
+     - 3.6%
+
 The static drop is higher than the plan's 0.93% for 33.4 mW. The worst points
 are clock tree buffers near the centre of the die (``clkbuf_1_0__f_clk`` on
 VDD, a leaf buffer on VSS), between the bump sites, and the clock tree carries
