@@ -276,6 +276,39 @@ The records below the table give the reports, the diagnosis and the fix.
      - 0
      - 69,123 placed
      - 11,359 (sign-off)
+   * - fast-1
+     - 2
+     - layout-7 timed at 800 ps before any change; gate delay against wire
+       and what SLVT can buy back
+     - -58.5 (OpenSTA, extracted)
+     - -20.1
+     - 
+     - 
+     - 
+     - 768 failing endpoints; 44 with every cell on SLVT
+     - 
+   * - fast-2
+     - 2
+     - the fast grade synthesized at 800 ps and laid out by the same flow;
+       whole sign-off, SIGNOFF PASS
+     - +25.8 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - 30 edges 31 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - 62,983 synthesized, 70,827 placed, 2,116 hold buffers
+     - 11,564 (sign-off)
+   * - skew-1
+     - 2
+     - the cause of layout-7's clk skew of 41.4 ps; fast-3, the fast grade
+       with its tree's nets bounded to 60 um, not taken
+     - +13.7 (fast-3, flow, routed)
+     - 0
+     - +14.4 (fast-3, flow, routed)
+     - 
+     - 
+     - 2,557 hold buffers (fast-3)
+     - 
 
 Records
 -------
@@ -326,3 +359,9 @@ Records
   1.2
 * ``release-1.2.rst``: ``make signoff`` under the release bars from a clean
   checkout of release 1.2, with the views and the proofs in the same build
+* ``fast-1.rst``: layout-7 timed at 800 ps, failing endpoints by unit and path
+  class, and the part that threshold voltage can buy back
+* ``fast-2.rst``: the fast grade's first layout and its sign-off, the known
+  risks read at placement, hold buffers by class and the Vt mix by stage
+* ``skew-1.rst``: the cause of layout-7's clock skew, and the tree with its
+  nets bounded (fast-3) that was not taken
