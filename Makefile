@@ -96,7 +96,8 @@ VT_CONFIG := signoff/$(GRADE)_vt.toml
 VT_DEF := $(PNR_DIR)/10_vt.def
 VT_NETLIST := $(PNR_DIR)/10_vt.v
 
-# Both grades, one after the other, or side by side with make -j2.
+# Both grades, one after the other. Two sign-off runs side by side ran out of
+# memory on a machine of 47 GB, so make -j2 suits only the layouts.
 .PHONY: signoff-grade $(addprefix signoff-,$(GRADES))
 signoff: $(addprefix signoff-,$(GRADES))
 
