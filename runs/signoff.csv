@@ -15,6 +15,23 @@ mvs_engine,setup_slack_ns,0.030485
 mvs_engine,synth_cells,62284
 mvs_engine,timed_endpoints,62570
 mvs_engine,wire_length_um,479792
+mvs_engine_fast,bench_pixel_cycles,273.42
+mvs_engine_fast,bench_pixel_cycles_nominal,273
+mvs_engine_fast,cell_area_um2,11563.8
+mvs_engine_fast,core_area_um2,41493.5
+mvs_engine_fast,die_area_um2,42578.3
+mvs_engine_fast,excepted_endpoints,3381
+mvs_engine_fast,exceptions,18
+mvs_engine_fast,hold_slack_ns,0.013917
+mvs_engine_fast,max_delays_ns,0.8
+mvs_engine_fast,period_ns,0.8
+mvs_engine_fast,pixel_cycles_ratio,1.00154
+mvs_engine_fast,pixel_time_ns,218.736
+mvs_engine_fast,power_mw,34.416
+mvs_engine_fast,setup_slack_ns,0.025766
+mvs_engine_fast,synth_cells,62983
+mvs_engine_fast,timed_endpoints,62570
+mvs_engine_fast,wire_length_um,486561
 mvs_engine_vt,bench_pixel_cycles,273.42
 mvs_engine_vt,bench_pixel_cycles_nominal,273
 mvs_engine_vt,cell_area_um2,11359
