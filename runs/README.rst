@@ -309,6 +309,17 @@ The records below the table give the reports, the diagnosis and the fix.
      - 
      - 2,557 hold buffers (fast-3)
      - 
+   * - views-5
+     - 2
+     - hand-off views of the fast grade with shift-mode models; views check
+       passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -365,3 +376,4 @@ Records
   risks read at placement, hold buffers by class and the Vt mix by stage
 * ``skew-1.rst``: the cause of layout-7's clock skew, and the tree with its
   nets bounded (fast-3) that was not taken
+* ``views-5.rst``: the hand-off views of the fast grade and their check
