@@ -522,11 +522,12 @@ rest.
      - 0.99% / 0.95% at 35.0 mW
      - 1.01% / 1.05%
    * - ``mvs_engine_fast``
-     - 1.10% / 1.19%
-     - 34.42 mW
-     - 1.24% / 1.35% at 38.9 mW
-     - 0.76% / 0.65%
+     - 1.09% / 1.18%
+     - 33.83 mW
+     - 1.26% / 1.36% at 38.9 mW
+     - 0.74% / 0.64%
 
-A processor that may carry either grade keeps its grid within 0.76% on VDD and
-0.65% on VSS. The release 1.2 figures above (1.16% and 1.19%) hold only for the
+The drops are those of the delivered databases after the ECO (runs vt-3 and
+release-1.3). A processor that may carry either grade keeps its grid within
+0.74% on VDD and 0.64% on VSS. The release 1.2 figures above (1.16% and 1.19%) hold only for the
 base grade at its measured power.

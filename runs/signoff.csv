@@ -32,6 +32,24 @@ mvs_engine_fast,setup_slack_ns,0.025766
 mvs_engine_fast,synth_cells,62983
 mvs_engine_fast,timed_endpoints,62570
 mvs_engine_fast,wire_length_um,486561
+mvs_engine_fast_vt,bench_pixel_cycles,273.42
+mvs_engine_fast_vt,bench_pixel_cycles_nominal,273
+mvs_engine_fast_vt,cell_area_um2,11563.8
+mvs_engine_fast_vt,core_area_um2,41493.5
+mvs_engine_fast_vt,die_area_um2,42578.3
+mvs_engine_fast_vt,eco_cells_changed,16151
+mvs_engine_fast_vt,excepted_endpoints,3381
+mvs_engine_fast_vt,exceptions,18
+mvs_engine_fast_vt,hold_slack_ns,0.013224
+mvs_engine_fast_vt,max_delays_ns,0.8
+mvs_engine_fast_vt,period_ns,0.8
+mvs_engine_fast_vt,pixel_cycles_ratio,1.00154
+mvs_engine_fast_vt,pixel_time_ns,218.736
+mvs_engine_fast_vt,power_mw,33.8267
+mvs_engine_fast_vt,setup_slack_ns,0.010715
+mvs_engine_fast_vt,synth_cells,62983
+mvs_engine_fast_vt,timed_endpoints,62570
+mvs_engine_fast_vt,wire_length_um,486561
 mvs_engine_vt,bench_pixel_cycles,273.42
 mvs_engine_vt,bench_pixel_cycles_nominal,273
 mvs_engine_vt,cell_area_um2,11359
