@@ -2,7 +2,9 @@ Integration notes
 =================
 
 ``mvs_engine`` is delivered as a hard macro of 252.72 by 168.48 um on ASAP7
-(release 1.2), for eight placements in the vision processor. Releases 1.0 and
+(releases 1.2 and 1.3), for eight placements in the vision processor. Release
+1.3 adds a fast grade at 800 ps in the same outline, described at the end of
+these notes. Releases 1.0 and
 1.1 had an outline of 259.20 by 172.80 um with the same edges for each
 interface; a processor that placed release 1.1 must place release 1.2 anew,
 with the pin positions below. Signals are routed on M2 to M7 inside
