@@ -49,9 +49,9 @@ The runs in order, one at a time in the release build:
      - 52 min
      - PASS, and the Vt mix
    * - ``mvs_engine``
-     - BASE_RESULT
-     - 
-     - 
+     - SIGNOFF PASS, 28 passed
+     - 49 min
+     - PASS
    * - ``mvs_engine_vt``
      - BASE_VT_RESULT
      - 
@@ -83,3 +83,8 @@ each memory.
 ``mvs_engine_fast`` on the same ``9_final.def`` had already passed a whole
 run with ``--record`` in the development build (run fast-2), which wrote its
 rows of ``runs/signoff.csv``.
+
+``mvs_engine`` in the release build rewrote its 17 rows of
+``runs/signoff.csv`` with exactly the values of release 1.2 (setup +30.5 ps,
+hold +11.3 ps, 30.16 mW), with the constraints now reading the period from
+``CLK_PERIOD_PS``.
