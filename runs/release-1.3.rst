@@ -84,7 +84,7 @@ each memory.
 run with ``--record`` in the development build (run fast-2), which wrote its
 rows of ``runs/signoff.csv``.
 
-``mvs_engine`` in the release build rewrote its 17 rows of
+``mvs_engine`` in the release build rewrote its 16 rows of
 ``runs/signoff.csv`` with exactly the values of release 1.2 (setup +30.5 ps,
 hold +11.3 ps, 30.16 mW), with the constraints now reading the period from
 ``CLK_PERIOD_PS``.
