@@ -53,9 +53,9 @@ The runs in order, one at a time in the release build:
      - 49 min
      - PASS
    * - ``mvs_engine_vt``
-     - BASE_VT_RESULT
-     - 
-     - 
+     - SIGNOFF PASS, 29 passed
+     - 55 min
+     - PASS, and the Vt mix
    * - ``mvs_engine_fast``
      - FAST_RESULT
      - 
@@ -84,7 +84,7 @@ each memory.
 run with ``--record`` in the development build (run fast-2), which wrote its
 rows of ``runs/signoff.csv``.
 
-``mvs_engine`` in the release build rewrote its 16 rows of
-``runs/signoff.csv`` with exactly the values of release 1.2 (setup +30.5 ps,
-hold +11.3 ps, 30.16 mW), with the constraints now reading the period from
-``CLK_PERIOD_PS``.
+``mvs_engine`` and ``mvs_engine_vt`` in the release build rewrote their rows
+of ``runs/signoff.csv`` with exactly the values of release 1.2 (setup +30.5
+and +12.1 ps, hold +11.3 and +11.4 ps, 30.16 and 29.85 mW), with the
+constraints now reading the period from ``CLK_PERIOD_PS``.
