@@ -57,9 +57,9 @@ The runs in order, one at a time in the release build:
      - 55 min
      - PASS, and the Vt mix
    * - ``mvs_engine_fast``
-     - FAST_RESULT
-     - 
-     - 
+     - SIGNOFF PASS, 28 passed
+     - 46 min
+     - PASS
 
 ``mvs_engine_fast_vt`` had never finished before, and its run here gave::
 
@@ -80,9 +80,10 @@ eight chains of ``10_vt.v``, the four-state reset run on the RTL and on
 ``10_vt.v``, the floorplan and scan targets on ``10_vt.def`` and the power of
 each memory.
 
-``mvs_engine_fast`` on the same ``9_final.def`` had already passed a whole
-run with ``--record`` in the development build (run fast-2), which wrote its
-rows of ``runs/signoff.csv``.
+``mvs_engine_fast`` passed again in the release build, and its rows equal
+those that its run in the development build (run fast-2) had written. All four
+configurations of both grades thus sign off from the clean checkout, each
+followed by its own checks, which all passed.
 
 ``mvs_engine`` and ``mvs_engine_vt`` in the release build rewrote their rows
 of ``runs/signoff.csv`` with exactly the values of release 1.2 (setup +30.5
