@@ -122,6 +122,32 @@ release-1.2-compare:
 	test "$(GRADE)" = mvs_engine
 	cd $(PNR_DIR) && sha256sum --check --strict $(CURDIR)/runs/release-1.2.sha256
 
+# The fast grade rebuilds release 1.3: its final DEFs against the digests of the
+# release build of 88aa4c6.
+.PHONY: release-1.3-compare
+release-1.3-compare:
+	test "$(GRADE)" = mvs_engine_fast
+	cd $(PNR_DIR) && sha256sum --check --strict $(CURDIR)/runs/release-1.3.sha256
+
+# Release 1.4 adds the CHANGED register by an ECO on each grade's released
+# database. The frozen sources stay as they are; the patches of eco/ apply to a
+# copy of the RTL, model, testbench and cases in the grade's build folder.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN := $(RTL_FILES) $(wildcard model/*.py tb/*.sv tb/models/* tests/cases/*/* tests/cases/*.py)
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/.applied
+
+$(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_FROZEN)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch --quiet --strip=1 --directory=$(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
 # placement picture by unit, and the routed layout
 PICTURE_DIR ?= $(BUILD_DIR)/pictures
 pictures: $(FINAL_DEF)
