@@ -225,6 +225,12 @@ last read.
      - R
      - 0x4D565301
      - engine identifier
+   * - 0x0024
+     - ``CHANGED``
+     - R
+     - 0
+     - bits 8:0, pixels whose plane changed in the last finished
+       half-iteration (0 to 450); added in release 1.4, see below
    * - 0x0100 + 0x40*v + 4*k
      - ``VIEW[v][k]``
      - RW
@@ -273,6 +279,19 @@ last read.
 Bits 4 to 8 are sticky and clear when a run starts. ``HALVES_DONE`` clears when
 a run starts.
 
+``CHANGED`` counts the pixels of a half-iteration whose winning candidate was
+not candidate 0, the pixel's own hypothesis. Because equal costs go to the
+lower index and a plane's cost depends only on the plane, this is the number of
+pixels whose plane changed. The count is loaded in the clk cycle in which
+``HALVES_DONE`` counts that half-iteration, so a read sees one whole
+half-iteration and agrees with ``HALVES_DONE`` at the time of the read. While
+the first half-iteration of a run is in progress it reads 0. ``CHANGED``
+clears when a run starts and on ``rst_n``. Firmware can use it to judge how far
+a tile has converged. The register is added in release 1.4 by an ECO on the
+layouts of release 1.3, in both speed grades. In release 1.3 the address is
+unlisted and reads 0. Nothing else at the ports or registers differs between
+the two releases.
+
 Register port handshake
 -----------------------
 
@@ -310,9 +329,11 @@ Accesses that meet
      - acknowledged, dropped, ``WRITE_IGNORED`` set
    * - ``START`` while busy
      - acknowledged, dropped, ``START_IGNORED`` set
-   * - read of ``STATUS``, ``RUN_CYCLES`` or ``PERF_CYCLES`` while running
+   * - read of ``STATUS``, ``RUN_CYCLES``, ``PERF_CYCLES`` or ``CHANGED``
+       while running
      - the value in the clk cycle in which the read is performed
-   * - write to ``STATUS``, ``PERF_CYCLES``, ``RUN_CYCLES`` or ``ID``
+   * - write to ``STATUS``, ``PERF_CYCLES``, ``RUN_CYCLES``, ``ID`` or
+       ``CHANGED``
      - acknowledged, no effect
    * - ``rst_n`` in phase 1 or 2 (not yet acknowledged)
      - the access is performed once after the clk domain leaves reset, then

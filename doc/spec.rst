@@ -1160,3 +1160,69 @@ functional register paths, 524 at the memory inputs and 501 on shift paths.
 The static drop on the same grid rises with the current. The share of the 2%
 limit that each grade leaves to the processor's grid is given in the
 integration notes.
+
+Late functional change (release 1.4)
+------------------------------------
+
+Release 1.4 adds the read-only register ``CHANGED`` (0x0024) to both speed
+grades. Firmware reads it to judge how far a tile has converged and to choose
+``ITER_HALVES`` for the next tile. The change is made as an ECO on the
+leakage-recovered layouts of release 1.3, so that their placement, clock tree
+and routing are kept. The interface description gives the register.
+
+Function
+~~~~~~~~
+
+A pixel's winning candidate is the one with the lowest cost, ties going to the
+lower index. ``CHANGED`` counts the pixels of a half-iteration whose winner is
+not candidate 0, the pixel's own hypothesis. Because a plane's cost depends
+only on the plane, this is the number of pixels whose plane changed, 0 to 450.
+The count is loaded in the ``clk`` cycle in which ``STATUS.HALVES_DONE`` counts
+the half-iteration, and clears when a run starts and on ``rst_n``. The result
+stream, its order, every cycle count and every other register read are those
+of release 1.3.
+
+Logic
+~~~~~
+
+The select unit keeps only the running best plane and cost, and ``better`` is
+forced at candidate 0, so no existing net says which candidate won. A flag
+``first_best`` is set at candidate 0 and cleared when a later candidate is
+better. One cycle after ``result_load`` the pixel's change is registered as
+``pixel_changed``, so that the 12-bit cost compare stays off the counter's
+enable. The 9-bit ``changed_count`` counts these pulses from ``pass_start``,
+and the 9-bit ``changed_last`` takes the count when ``HALVES_DONE`` counts.
+That is 20 flip-flops on the free ``clk``, with enables in logic.
+
+The last pixel's result load comes in cycle T, its pulse in T+1 and the count
+in T+2. The half-iteration ends with ``pass_done`` in T+3, and ``HALVES_DONE``
+and ``changed_last`` load at the end of it, so the count is complete two
+cycles before it is taken, and two more stages could be added on that path.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The RTL, model, testbench, cases, constraints and layout flow of release 1.3
+are kept, so that both grades' released layouts rebuild byte for byte. The
+change is a set of patches in ``eco/`` for the RTL, the model, the testbench
+and the cases' expected data. ``make eco-source`` applies them to a copy in the
+grade's build folder, and each grade's ECO design file names its own copy. The
+patched testbench takes its case folder from a plusarg for that reason.
+
+The patched RTL is synthesized at each grade's period and compared cell for
+cell with the grade's original netlist outside the changed units. The
+reference for equivalence is the original synthesized netlist with the
+patch's cones spliced in, since a fresh synthesis can map unchanged logic
+differently. It is proved equal to the patched RTL by the partitioned proof.
+
+The layout ECO runs on each grade's ``10_vt`` database and writes ``11_eco``.
+The new cells start as RVT and go into gaps near the pins they connect to, with
+fillers taken out where needed. No start cell moves. Each new flip-flop takes
+``clk`` from the nearest ungated leaf buffer of the tree, at most two on a leaf
+and none on a leaf that would then drive more flip-flops than the largest free
+leaf, so that the clock slew stays under its limit. The flip-flops join the
+seven ``clk`` chains, two or three a chain, each where its chain passes
+closest, and the lengths stay within one of each other. After the incremental
+route the layout is extracted again, every endpoint is timed at SS and FF, and
+every path under its margin is repaired, not only the changed nets, since the
+added clock load and the router's moves reach unchanged paths too.
