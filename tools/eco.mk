@@ -26,3 +26,16 @@ eco-vt: $(PNR_DIR)/10_vt.def
 
 vt-mix:
 	tclsh scripts/vt_mix.tcl $(VT_MIX_DEF) $(VT_MIX_LEFS)
+
+# functional ECO of release 1.4 on the leakage-recovered database, run by laypnr
+# The delta comes with the spliced reference netlist of the patched RTL.
+ECO_DELTA_JSON ?= $(BUILD_DIR)/eco/synth/delta.json
+$(PNR_DIR)/11_eco.def: $(PNR_DIR)/10_vt.def $(ECO_DELTA_JSON) flow/libraries.tcl flow/scan_procs.tcl \
+    flow/eco_change.tcl flow/views.tcl scripts/eco_delta.py
+	$(PYTHON) scripts/eco_delta.py $(ECO_DELTA_JSON) $(PNR_DIR)/11_eco_delta.tcl
+	ECO_DELTA=$(abspath $(PNR_DIR)/11_eco_delta.tcl) $(PNR_RUN) -log $(PNR_DIR)/11_eco.log flow/eco_change.tcl
+
+$(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.v $(PNR_DIR)/11_eco.gds: $(PNR_DIR)/11_eco.def
+
+.PHONY: eco-change
+eco-change: $(PNR_DIR)/11_eco.def
