@@ -35,7 +35,7 @@ REPAIR_DEF ?= $(PNR_DIR)/6_repair.def
 
 .PHONY: all check-floorplan signoff signoff-early ci
 
-all: synth place eco-vt
+all: synth place eco-vt eco-change
 
 check-floorplan: repair
 	CHECK_STAGE=rule CHECK_DEF=$(REPAIR_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
@@ -112,7 +112,32 @@ signoff-grade: synth layout eco-vt
 	$(MAKE) --no-print-directory vt-mix VT_MIX_DEF=$(VT_DEF) || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(VT_DEF) FINAL_NETLIST=$(VT_NETLIST) \
 	  SIGNOFF_RUN=$(SIGNOFF_DIR)/$(GRADE)_vt || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff, $(GRADE): FAIL"; fi; \
+	exit $$status
+
+# Sign-off of the release 1.4 ECO on the leakage-recovered layout, with the own
+# checks on the ECO database and the patched copy's benches and proof.
+ECO_CONFIG := signoff/$(GRADE)_eco.toml
+ECO_FINAL_DEF := $(PNR_DIR)/11_eco.def
+ECO_FINAL_NETLIST := $(PNR_DIR)/11_eco.v
+
+.PHONY: signoff-eco eco-checks
+eco-checks:
+	@failed=""; \
+	for check in eco-designs eco-cases eco-bench eco-bench-frozen eco-compare eco-equivalence; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco checks, $(GRADE): FAIL ($${failed# })"; exit 1; fi; \
+	echo "eco checks, $(GRADE): PASS"
+
+signoff-eco: eco-source eco-change
+	status=0; \
+	SCAN_EN_FREE=0 $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory vt-mix VT_MIX_DEF=$(ECO_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
+	  SIGNOFF_RUN=$(SIGNOFF_DIR)/$(GRADE)_eco RESET_X_RTL=$(ECO_SRC)/rtl || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # The base grade rebuilds release 1.2: its final DEFs against the digests of

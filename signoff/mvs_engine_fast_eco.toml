@@ -22,8 +22,10 @@ gds = "$pnr/11_eco.gds"
 start = "$pnr/10_vt.def"
 keep = ["pins", "outline", "placement", "clock_tree"]
 reason = "functional ECO of release 1.4 on the released layout: new cells in gaps, no start cell moved"
-# eco_*: the patch's cells, its 20 flip-flops among them on existing clk leaves
-except = ["eco_*"]
+# The 20 flip-flops of the patch join existing free clk leaves: the count and
+# held value of CHANGED, the winner flag and the registered change of a pixel.
+except = ["u_sequencer.changed_count*", "u_sequencer.changed_last*", "u_candidate_select.first_best*",
+  "u_candidate_select.pixel_changed*"]
 
 [[mode]]
 name = "func"
