@@ -364,3 +364,69 @@ changed. The IDs of this section are its own.
        sign-off now fails the lock check.
      - ``make release-1.2-compare`` in the release run of 1.3, against the
        digests of a build of ``8df5350``.
+
+Late functional change (release 1.4)
+------------------------------------
+
+The plan for release 1.4 (specification, Late functional change) adds the
+``CHANGED`` register by an ECO on the released layouts. It was reviewed against
+the requirements and the specification before the patches were written. The
+IDs of this section are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - All new flip-flops go into the nearest chain, which then holds about
+       2,132 against 2,113 or 2,114, or into the ``regclk`` chain, and the
+       floorplan and scan check fails.
+     - high
+     - The ECO stage stitches them only into the seven ``clk`` chains, two or
+       three a chain, so that the lengths stay within one, each between two
+       neighbours on free leaves where its chain passes closest.
+     - Floorplan and scan check and scan shift on the base grade's
+       ``11_eco``: chains of 2,116 and 2,117 (run eco-1). Not yet run on the
+       fast grade's.
+   * - E2
+     - All new flip-flops on one leaf break its 60 ps clock slew and move its
+       flip-flops' timing, on paths that a repair of changed nets alone never
+       looks at.
+     - high
+     - At most two new flip-flops a leaf, none on a leaf that would drive more
+       than the largest free leaf; after the route every endpoint is timed at
+       SS and FF and repaired.
+     - The stage's timing before and after and the clock slew at the new
+       flip-flops (run eco-1); sign-off of the ECO configurations is still to
+       run.
+   * - E3
+     - No net says which candidate won, and counting ``better`` counts a
+       pixel twice.
+     - high
+     - ``first_best`` and the registered ``pixel_changed``; the count is
+       complete two cycles before ``HALVES_DONE`` counts.
+     - Patched testbench on every case (a later candidate beats an earlier
+       better one 161 to 453 times a case, and every half-iteration ends on a
+       changed pixel), and the load checker under the frozen testbench (run
+       eco-1). Mutants on the patched RTL are still to run.
+   * - E4
+     - The patched testbench reads the locked cases from a fixed path.
+     - high
+     - ``+cases=PATH``; each grade's ECO design file names its own copy.
+     - ``make eco-bench``: passes on the copy, fails on the frozen RTL and on
+       the frozen cases (run eco-1).
+   * - E5
+     - A fresh synthesis as the equivalence reference maps unchanged logic
+       anew and leaves points undecided.
+     - medium
+     - The reference is the released netlist with the new registers' cones
+       spliced in and CHANGED joined to the read data, proved against the
+       patched RTL in parts.
+     - ``make eco-compare`` (9,969 points remapped, 0 changed) and ``make
+       eco-equivalence``: 27 of 27 parts EQUIVALENT on the base grade; on the
+       fast grade the proof cannot pair one register (run eco-1).

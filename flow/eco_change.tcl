@@ -527,8 +527,12 @@ dict for {flop_name item} $placed_flops {
   set net [$scan_pin getNet]
   $scan_pin disconnect
   [$flop findITerm SI] connect $net
-  set link [odb::dbNet_create $block "${flop_name}_scan"]
-  [$flop findITerm QN] connect $link
+  # SDFH has only QN, so the next stage shifts from the functional output
+  set link [[$flop findITerm QN] getNet]
+  if {$link eq "NULL"} {
+    set link [odb::dbNet_create $block "${flop_name}_scan"]
+    [$flop findITerm QN] connect $link
+  }
   $scan_pin connect $link
   puts [format "eco: %s into scan chain %d before %s, %.1f um of detour" $flop_name $chain [$next getName] \
     [expr {$detour / 1000.0}]]

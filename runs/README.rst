@@ -377,3 +377,5 @@ Records
 * ``skew-1.rst``: the cause of layout-7's clock skew, and the tree with its
   nets bounded (fast-3) that was not taken
 * ``views-5.rst``: the hand-off views of the fast grade and their check
+* ``eco-1.rst``: the CHANGED register as an ECO on both grades' released
+  layouts, the spliced reference and its proof, and the layout stage
