@@ -66,23 +66,29 @@ extracts them.
      - +10.85 / +11.34 ps
      - +11.22 / +13.23 ps
    * - after the change, routed
-     - -51.66 / -32.24 ps
+     - -51.85 / -27.63 ps
      - -202.60 / -41.96 ps
    * - after repair, final
-     - +5.80 / +10.22 ps
+     - +5.24 / +7.16 ps
      - +5.19 / +5.31 ps
    * - cells added: patch, hold, repair, fill
-     - 161, 2, 3, 50
+     - 161, 0, 2, 48
      - 158, 2, 439, 268
    * - start cells swapped in Vt / moved
-     - 24 / 0
+     - 25 / 0
      - 1,400 / 0
    * - fillers taken out
-     - 751
+     - 744
      - 2,248
    * - worst clock slew at a new flip-flop, SS
      - 51.6 ps
      - 43.5 ps
+
+The first layout of the base grade moved each new flip-flop's QN onto its
+scan link, which left 20 pins of the patch undriven, and sign-off's
+``structure`` check failed on them. SDFH has only QN, so the next scan stage
+now shifts from the functional output, and the base grade's figures here are
+from the layout made again. The fast grade's are from the first layout.
 
 The chains of both grades hold 2,116, 2,117, 2,117, 2,117, 2,117, 2,117 and
 2,116 flip-flops on ``clk`` and 85 on ``regclk``. Before repair, the base
@@ -110,7 +116,7 @@ Own checks on the base grade's ``11_eco``
    ...
    scan-shift: PASS on .../mvs_engine/pnr/11_eco.v
    check_floorplan: PASS on build/mvs_engine/pnr/11_eco.def  (utilization 56.69%, recorded)
-   vt mix: pass  (RVT 81.36%, LVT 17.21%, SLVT 1.43% of 69,289 logic cells)
+   vt mix: pass  (RVT 81.36%, LVT 17.22%, SLVT 1.42% of 69,286 logic cells)
    reset-x rtl: PASS on build/mvs_engine/eco/src/rtl
    reset-x netlist: PASS on build/mvs_engine/pnr/11_eco.v
 
