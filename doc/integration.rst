@@ -445,6 +445,31 @@ netlist of release 1.2 (run layout-7), 14,882 scan flip-flops in all.
      - 85
      - yes
 
+The ECO of release 1.4 adds 20 flip-flops to the seven ``clk`` chains, two or
+three a chain, so that the base grade's ``11_eco`` has 14,902 scan flip-flops
+(run eco-1). Its polarity differs from release 1.2's, since each inserted
+stage inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains, release 1.4 base grade
+     - Clock
+     - Flip-flops
+     - Inverting
+   * - 0, 4, 5, 6
+     - ``clk``
+     - 2,116 (0, 6) or 2,117 (4, 5)
+     - no
+   * - 1 to 3
+     - ``clk``
+     - 2,117 each
+     - yes
+   * - 7
+     - ``regclk``
+     - 85
+     - yes
+
 Fast grade
 ----------
 

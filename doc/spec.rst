@@ -1226,3 +1226,11 @@ closest, and the lengths stay within one of each other. After the incremental
 route the layout is extracted again, every endpoint is timed at SS and FF, and
 every path under its margin is repaired, not only the changed nets, since the
 added clock load and the router's moves reach unchanged paths too.
+
+The patch is 161 cells in the base grade and 158 in the fast grade (run
+eco-1): the 20 flip-flops, 115 to 118 gates of the count, the held value and
+the flags as synthesis maps them at the grade's period, 5 gates of address
+decode and 18 of read data. Synthesis maps the 9-bit increment with its clear
+and enable into and-or gates, so the patch is larger than the estimate of 80
+to 140 cells. With at most two repair cells for each new flip-flop, the ECO
+adds at most 200 logic cells, fill aside, which bounds its size.
