@@ -50,6 +50,8 @@ foreach inst [$block getInsts] {
 }
 extract_and_read 11_eco_start
 lassign [timing_summary "before the change"] start_setup start_hold
+set start_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: slew and capacitance violations before the change: $start_violations"
 
 # fillers out
 # They go back after the new cells are placed, where no new cell covers them.
@@ -639,8 +641,26 @@ lassign [timing_summary "after the change"] routed_setup routed_hold
 # The added loads and the router's moves reach unchanged paths too, so every
 # endpoint under its margin is repaired, by threshold-voltage swaps and buffers
 # only. A resized cell would change its footprint, and no start cell may move.
-if {$routed_setup < $setup_margin || $routed_hold < $hold_margin} {
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+report_check_types -max_slew -max_capacitance -violators
+if {$routed_setup < $setup_margin || $routed_hold < $hold_margin || [limit_violations] > $start_violations} {
   global_route -start_incremental
+
+  # A new load on a scan or functional net can break its slew limit. Start
+  # cells keep their masters, so only buffers mend it.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_design
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,buffer" -skip_buffer_removal
   # hold repair also resizes, so start cells are held to their masters for it
   set held {}
@@ -717,6 +737,7 @@ check_placement
 extract_and_read 11_eco
 lassign [timing_summary "final"] final_setup final_hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "eco: slew and capacitance violations at the end: [limit_violations]"
 foreach flop $new_flops {
   set pin [get_full_name [sta::db_inst_to_sta $flop]]/CLK
   puts [format "eco: clock slew at %s %.2f ps at SS" $pin [get_property [get_pins $pin] slew_max]]

@@ -90,6 +90,16 @@ scan link, which left 20 pins of the patch undriven, and sign-off's
 now shifts from the functional output, and the base grade's figures here are
 from the layout made again. The fast grade's are from the first layout.
 
+A sign-off run of that second layout then passed ``structure``, ``equiv``,
+``frozen``, ``placement``, ``lvs``, ``slack`` and ``corners`` among others,
+and failed ``electrical`` at SS in both modes: 50 pins over the 320 ps slew
+limit, the worst the scan input of ``changed_last[6]`` at 378 ps. A new
+flip-flop's scan input hangs on its predecessor's output net, which also
+carries that flip-flop's functional loads, and the detour to the new
+flip-flop overloads the weak SDFH output. The run was stopped there. The
+stage now repairs slew and load with buffers, start cells held to their
+masters, before it repairs timing.
+
 The chains of both grades hold 2,116, 2,117, 2,117, 2,117, 2,117, 2,117 and
 2,116 flip-flops on ``clk`` and 85 on ``regclk``. Before repair, the base
 grade's worst paths ended at ``rdata_hold[8]`` and at ``pixel_changed``, and
