@@ -69,16 +69,16 @@ extracts them.
      - -51.85 / -27.63 ps
      - -202.60 / -41.96 ps
    * - after repair, final
-     - +5.24 / +7.16 ps
+     - +6.93 / +7.22 ps
      - +5.19 / +5.31 ps
-   * - cells added: patch, hold, repair, fill
-     - 161, 0, 2, 48
+   * - cells added: patch, hold, slew and setup, fill
+     - 161, 2, 7, 54
      - 158, 2, 439, 268
    * - start cells swapped in Vt / moved
-     - 25 / 0
+     - 32 / 0
      - 1,400 / 0
    * - fillers taken out
-     - 744
+     - 765
      - 2,248
    * - worst clock slew at a new flip-flop, SS
      - 51.6 ps
@@ -88,7 +88,7 @@ The first layout of the base grade moved each new flip-flop's QN onto its
 scan link, which left 20 pins of the patch undriven, and sign-off's
 ``structure`` check failed on them. SDFH has only QN, so the next scan stage
 now shifts from the functional output, and the base grade's figures here are
-from the layout made again. The fast grade's are from the first layout.
+from the third layout, described below. The fast grade's are from the first layout.
 
 A sign-off run of that second layout then passed ``structure``, ``equiv``,
 ``frozen``, ``placement``, ``lvs``, ``slack`` and ``corners`` among others,
@@ -98,7 +98,8 @@ flip-flop's scan input hangs on its predecessor's output net, which also
 carries that flip-flop's functional loads, and the detour to the new
 flip-flop overloads the weak SDFH output. The run was stopped there. The
 stage now repairs slew and load with buffers, start cells held to their
-masters, before it repairs timing.
+masters, before it repairs timing. In the third layout it put 7 buffers on
+7 nets, and the stage ended with no slew or load violation on its extraction.
 
 The chains of both grades hold 2,116, 2,117, 2,117, 2,117, 2,117, 2,117 and
 2,116 flip-flops on ``clk`` and 85 on ``regclk``. Before repair, the base
@@ -126,7 +127,7 @@ Own checks on the base grade's ``11_eco``
    ...
    scan-shift: PASS on .../mvs_engine/pnr/11_eco.v
    check_floorplan: PASS on build/mvs_engine/pnr/11_eco.def  (utilization 56.69%, recorded)
-   vt mix: pass  (RVT 81.36%, LVT 17.22%, SLVT 1.42% of 69,286 logic cells)
+   vt mix: pass  (RVT 81.36%, SLVT 1.43% of 69,293 logic cells)
    reset-x rtl: PASS on build/mvs_engine/eco/src/rtl
    reset-x netlist: PASS on build/mvs_engine/pnr/11_eco.v
 
