@@ -118,6 +118,20 @@ The layout of the base grade around the new cells (``runs/eco-1-area.png``,
 about 39 by 90 um above the memory row) shows routing spread evenly, with no
 gap or pile-up of wires at the new cells.
 
+Sign-off of the third layout
+----------------------------
+
+``signoff run signoff/mvs_engine_eco.toml --record`` on the base grade's third
+``11_eco``, first checks in the order they ended:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, equiv, coverage, placement,
+         crossings, frozen, grid, macros, lvs
+   PASS  electrical   13 of 13 items passed, 990 s
+   PASS  slack        42 of 42 items passed, 1002 s
+   PASS  corners      11 of 11 items passed, 1003 s
+
 Own checks on the base grade's ``11_eco``
 -----------------------------------------
 
