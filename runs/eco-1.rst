@@ -132,6 +132,14 @@ Sign-off of the third layout
    PASS  slack        42 of 42 items passed, 1002 s
    PASS  corners      11 of 11 items passed, 1003 s
 
+The run ended ``SIGNOFF FAIL``: 26 checks passed (routing, drc, rtl,
+gatesim with 18 of 18 items, mutants, clocks, sdc and the rest) and power, ir
+and goals failed, because the shared power table names the workload run
+``test=workload`` while the ECO design file's runs are named
+``test=workload,cases=cases``. Setup slack 6.9 ps, hold slack 7.2 ps, 62,651
+timed endpoints; its figures are in ``runs/signoff.csv``. Power and the drop
+were therefore not measured.
+
 Own checks on the base grade's ``11_eco``
 -----------------------------------------
 
