@@ -1185,19 +1185,38 @@ of release 1.3.
 Logic
 ~~~~~
 
-The select unit keeps only the running best plane and cost, and ``better`` is
-forced at candidate 0, so no existing net says which candidate won. A flag
-``first_best`` is set at candidate 0 and cleared when a later candidate is
-better. One cycle after ``result_load`` the pixel's change is registered as
-``pixel_changed``, so that the 12-bit cost compare stays off the counter's
-enable. The 9-bit ``changed_count`` counts these pulses from ``pass_start``,
-and the 9-bit ``changed_last`` takes the count when ``HALVES_DONE`` counts.
-That is 20 flip-flops on the free ``clk``, with enables in logic.
+The select unit keeps only the running best plane and cost, so no existing
+net says which candidate won. After candidate 0 the best cost changes only on
+a strict decrease, so the winner is not candidate 0 exactly when the pixel's
+final cost differs from candidate 0's cost. The patch reads only flip-flop
+outputs of the released design, because registers keep their names through
+synthesis and layout while combinational nets need not, and one patch then
+serves both grades.
 
-The last pixel's result load comes in cycle T, its pulse in T+1 and the count
-in T+2. The half-iteration ends with ``pass_done`` in T+3, and ``HALVES_DONE``
-and ``changed_last`` load at the end of it, so the count is complete two
-cycles before it is taken, and two more stages could be added on that path.
+``first_load`` is registered from ``cost_index_q == 0`` and is set from the
+cycle after candidate 0 enters the selection stage until the cycle in which
+candidate 1 is decided. While it is set, the 12-bit ``first_cost`` takes
+``best_cost`` through a multiplexer, so that it holds candidate 0's cost for
+the rest of the pixel and no clock gate is added. At two lanes a candidate
+takes about 38 cycles, so the next pixel's candidate 0 reaches the selection
+stage long after ``result_valid``, and ``first_cost`` is still intact when it
+is compared. ``pixel_changed`` is registered from ``result_valid`` and the
+inequality of ``result[11:0]`` with ``first_cost``. The 9-bit
+``changed_count`` counts these pulses from ``pass_start``, and the 9-bit
+``changed_last`` takes the count when ``HALVES_DONE`` counts. That is 32
+flip-flops on the free ``clk``, with enables in logic.
+
+``start_accepted`` is combinational in the register file, so ``changed_last``
+clears from the registered ``run_start``, one cycle after ``HALVES_DONE``
+clears. No read of ``CHANGED`` can fall in that cycle, because the start is
+itself a register write whose four-phase handshake must finish before the next
+access begins.
+
+The last pixel's ``result_valid`` comes in cycle L and its pulse in L+1, which
+the count takes at the end of L+1. ``pass_done`` is high in L+2, and
+``HALVES_DONE`` and ``changed_last`` load at the end of it. The count is
+therefore complete one cycle before it is taken, and no stage may be added on
+that path.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -1213,7 +1232,13 @@ The patched RTL is synthesized at each grade's period and compared cell for
 cell with the grade's original netlist outside the changed units. The
 reference for equivalence is the original synthesized netlist with the
 patch's cones spliced in, since a fresh synthesis can map unchanged logic
-differently. It is proved equal to the patched RTL by the partitioned proof.
+differently. Each copied cone starts at flip-flops, ports and macro pins of
+the original netlist, and the splice stops with an error where a copied gate
+more than two levels above them also serves logic of release 1.3. The
+spliced netlist is proved equal to the patched RTL by the partitioned proof,
+which pairs registers by the original netlist's register record. A register
+that synthesis removed because nothing reads it is taken as removed on the
+other side too, and the proof fails if anything does read it.
 
 The layout ECO runs on each grade's ``10_vt`` database and writes ``11_eco``.
 The new cells start as RVT and go into gaps near the pins they connect to, with
@@ -1221,16 +1246,20 @@ fillers taken out where needed. No start cell moves. Each new flip-flop takes
 ``clk`` from the nearest ungated leaf buffer of the tree, at most two on a leaf
 and none on a leaf that would then drive more flip-flops than the largest free
 leaf, so that the clock slew stays under its limit. The flip-flops join the
-seven ``clk`` chains, two or three a chain, each where its chain passes
+seven ``clk`` chains, four or five a chain, each where its chain passes
 closest, and the lengths stay within one of each other. After the incremental
 route the layout is extracted again, every endpoint is timed at SS and FF, and
 every path under its margin is repaired, not only the changed nets, since the
 added clock load and the router's moves reach unchanged paths too.
 
-The patch is 161 cells in the base grade and 158 in the fast grade (run
-eco-1): the 20 flip-flops, 115 to 118 gates of the count, the held value and
-the flags as synthesis maps them at the grade's period, 5 gates of address
-decode and 18 of read data. Synthesis maps the 9-bit increment with its clear
-and enable into and-or gates, so the patch is larger than the estimate of 80
-to 140 cells. With at most two repair cells for each new flip-flop, the ECO
-adds at most 200 logic cells, fill aside, which bounds its size.
+The first form of the patch, with 20 flip-flops, mapped to 161 cells in the
+base grade and 158 in the fast grade (run eco-1): 115 to 118 gates of the
+count, the held value and the flags, 5 of address decode and 18 of read data.
+The revised form adds 12 flip-flops of held cost with their multiplexers, a
+12-bit inequality and the load flag, about 45 cells at that mapping, which
+gives about 205 cells. The splice of the revised patch (run eco-2) gives 174
+cells in the base grade and 172 in the fast grade, since the first form's
+cost compare is gone. The repair allowance is two cells for each new
+flip-flop, 64 in all, so the ECO adds at most 240 cells, fill aside, in either
+grade. Its timing repair may also swap or resize at most 200 start cells, 0.3%
+of the logic, against the 32 Vt swaps of eco-1's base grade.

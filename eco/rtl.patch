@@ -10,32 +10,29 @@
  );
  
    localparam int PLANE_DEPTH = 16;
-@@ -75,6 +76,7 @@
+@@ -75,6 +76,8 @@
    logic [63:0] result;
    logic        result_load;
    logic        result_clk;
-+  logic        first_best;
++  logic        first_load;
++  logic [11:0] first_cost;
  
    // write-back stage
    logic        color;
-@@ -209,6 +211,22 @@
+@@ -209,6 +212,18 @@
      end
    end
  
-+  // winner still candidate 0
++  // candidate 0's cost, held for the rest of the pixel
 +  always_ff @(posedge clk) begin
-+    if (!rst_n || pass_start)
-+      first_best <= 1'b0;
-+    else if (cost_valid_q && better)
-+      first_best <= (cost_index_q == 3'd0);
++    first_load <= (cost_index_q == 3'd0);
++    if (first_load)
++      first_cost <= best_cost;
 +  end
 +
-+  // registered, to keep the cost compare off the count enable
++  // the final cost differs from candidate 0's only when a later candidate won
 +  always_ff @(posedge clk) begin
-+    if (!rst_n || pass_start)
-+      pixel_changed <= 1'b0;
-+    else
-+      pixel_changed <= result_load && (better || !first_best);
++    pixel_changed <= result_valid && (result[11:0] != first_cost);
 +  end
 +
    clock_gate u_gate_result (
@@ -143,7 +140,7 @@
  );
  
    localparam logic [1:0] PHASE_IDLE = 2'd0;
-@@ -24,15 +26,25 @@
+@@ -24,10 +26,27 @@
    localparam logic [1:0] PHASE_UNLOAD = 2'd3;
  
    logic [7:0] halves_next;
@@ -152,36 +149,22 @@
    assign halves_next = halves_done + 8'd1;
    assign busy = (phase != PHASE_IDLE);
  
-+  // pixels of the pass whose winner is not candidate 0
++  // pixels of the half-iteration whose winner is not candidate 0
 +  always_ff @(posedge clk) begin
-+    if (!rst_n || pass_start)
++    if (pass_start)
 +      changed_count <= 9'd0;
 +    else if (pixel_changed)
 +      changed_count <= changed_count + 9'd1;
 +  end
 +
++  // start_accepted is combinational, so the registered start clears the count
++  always_ff @(posedge clk) begin
++    if (!rst_n || run_start)
++      changed_last <= 9'd0;
++    else if (pass_done)
++      changed_last <= changed_count;
++  end
++
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        phase <= PHASE_IDLE;
-       done <= 1'b0;
-       halves_done <= 8'd0;
-+      changed_last <= 9'd0;
-       pass_color <= 1'b0;
-       first_pass <= 1'b0;
-       run_start <= 1'b0;
-@@ -51,6 +63,7 @@
-             phase <= PHASE_LOAD;
-             done <= 1'b0;
-             halves_done <= 8'd0;
-+            changed_last <= 9'd0;
-             pass_color <= 1'b0;
-             first_pass <= 1'b0;
-             run_start <= 1'b1;
-@@ -75,6 +88,7 @@
-         PHASE_ITERATE: begin
-           if (pass_done) begin
-             halves_done <= halves_next;
-+            changed_last <= changed_count;
-             first_pass <= 1'b0;
-             if (halves_next == cfg_iter_halves) begin
-               phase <= PHASE_UNLOAD;
