@@ -3,7 +3,8 @@
 
 usage: eco_cones.py compare ORIGINAL.v FRESH.v --units 'U..' [--top-cells 'PATTERN..'] --report FILE LIBERTY..
        eco_cones.py splice ORIGINAL.v FRESH.v --out SPLICED.v --delta DELTA.json [--prefix eco_] --report FILE LIBERTY..
-       eco_cones.py match-registers REFERENCE.v CANDIDATE.v --out REFERENCE_OUT.v LIBERTY..
+       eco_cones.py match-registers REFERENCE.v CANDIDATE.v --out REFERENCE_OUT.v
+           [--record RELEASED.tsv --fresh-record PATCHED.tsv --candidate-out CANDIDATE_OUT.v --report FILE] LIBERTY..
 
 Registers, clock gates and memories pair by instance name; gates and nets do not.
 """
@@ -621,20 +622,6 @@ def splice(args):
         if key_kind and value not in existing:
             existing[value] = net
 
-    # With --share, a copied cone also ends at any original gate output with
-    # the same signature, so that logic the original already has is not
-    # copied; the proof then stands for each such join.
-    # Only gates that the layout still holds by name can be joined there.
-    if args.share:
-        layout_cells = set()
-        for line in open(args.share):
-            match = re.match(r"^\s+[A-Za-z]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
-            if match:
-                layout_cells.add(plain(match.group(1)))
-        for net, value in original.sig.items():
-            if value not in existing and net in original.driver and plain(original.driver[net][0]) in layout_cells:
-                existing[value] = net
-
     # A point takes the fresh cone where that cone reads a new state element or
     # random vectors tell the two cones apart. Every other point keeps the
     # original cone, because fresh synthesis maps unchanged logic anew; the
@@ -692,6 +679,39 @@ def splice(args):
     for name in new_state:
         if name not in copied:
             copied.append(name)
+
+    # A copied cone may start only at flip-flops, ports and macro pins of the
+    # released netlist. A gate that fresh synthesis also uses for a point that
+    # keeps its original cone is released logic, which the layout need not
+    # hold by name. Two levels of logic on state outputs and ports, such as a
+    # decode or a reset term with its scan override, are a read of those
+    # registers that synthesis may share (flip-flops give only QN, so
+    # inverters and buffers do not count). A deeper shared gate means that the
+    # patch reads a combinational net of the released design.
+    kept_points = same + held + [p for p in structural if p not in differ]
+    released_logic = defaultdict(list)
+    for point in kept_points:
+        for name in cone_cells(fresh, new_points[point]):
+            released_logic[name].append(point)
+    levels = {}
+
+    def level(name):
+        if name not in levels:
+            levels[name] = 0
+            inputs = [n for _, n in fresh.input_bits(name)]
+            above = 0
+            for net in inputs:
+                if net in fresh.driver and not fresh.is_state(fresh.driver[net][0]):
+                    above = max(above, level(fresh.driver[net][0]))
+            levels[name] = above + (0 if len(inputs) == 1 else 1)
+        return levels[name]
+
+    sys.setrecursionlimit(100000)
+    shared = [name for name in copied if name in released_logic and level(name) > 2]
+    if shared:
+        fail(f"{len(shared)} gates of the new cones are released combinational logic: "
+             + "; ".join(f"{plain(n)} ({fresh.cells[n]['master']}) also reaches "
+                         + ", ".join(point_name(p) for p in released_logic[n][:2]) for n in shared[:6]))
     position_of = {name: i for i, name in enumerate(fresh.order)}
     copied.sort(key=position_of.get)
 
@@ -924,9 +944,91 @@ def match_registers(args):
 
     text = open(args.golden).read()
     text = line_pattern.sub(swap, text)
+
+    # Synthesis removes a register that nothing reads, and two runs need not
+    # remove the same ones. A register that the released synthesis removed is
+    # taken out of the reference, and one that only the patched synthesis
+    # removed is taken out of the candidate. Its output becomes a free input
+    # of both designs, so that the proof holds for any value that it could
+    # have held, and fails if an output or another register depends on it.
+    dropped = []
+    if args.record:
+        released, patched = read_record(args.record), read_record(args.fresh_record)
+        candidate_text = open(args.candidate).read()
+        golden_cells = {name: master for master, name in INSTANCE_HEAD.findall(text)}
+        for name, master in golden_cells.items():
+            register = register_of(name)
+            if master in library and library[master]["state"] and released.get(register) == "removed":
+                text = free_instance(text, name, library, f"eco_unread_{len(dropped)}")
+                dropped.append(("reference", register, "removed by the released synthesis, nothing reads it"))
+        for name in candidate.order:
+            register = register_of(name)
+            if candidate.is_state(name) and name not in golden_cells and patched.get(register) == "removed":
+                candidate_text = free_instance(candidate_text, name, library, f"eco_unread_{len(dropped)}")
+                dropped.append(("candidate", register, "removed by the patched synthesis, nothing reads it"))
+        ports = [f"eco_unread_{k}" for k in range(len(dropped))]
+        text, candidate_text = add_inputs(text, ports), add_inputs(candidate_text, ports)
+        open(args.candidate_out, "w").write(candidate_text)
     open(args.out, "w").write(text)
     print(f"match registers: {changed} flip-flops of the reference take the candidate's drive strength")
+    for side, register, reason in dropped:
+        print(f"match registers: {register} taken out of the {side}, {reason}")
+    if args.report:
+        with open(args.report, "w") as report:
+            report.write("side\tregister\treason\n")
+            report.writelines(f"{side}\t{register}\t{reason}\n" for side, register, reason in dropped)
     return 0
+
+
+INSTANCE_HEAD = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+
+
+def register_of(name):
+    return plain(name).split("$", 1)[0]
+
+
+def read_record(path):
+    if not path:
+        fail("match-registers needs both register records")
+    fates = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) < 6 or fields[1] not in ("kept", "removed"):
+            fail(f"{path}: unread line {line.strip()!r}")
+        fates[fields[0]] = fields[1]
+    if not fates:
+        fail(f"{path} lists no register")
+    return fates
+
+
+def free_instance(text, name, library, port):
+    escaped = re.escape(name + " " if name.startswith("\\") else name)
+    pattern = re.compile(r"^(\s*)([A-Za-z_][\w$]*)\s+" + escaped + r"\s*\((.*?)\);\n", re.M | re.S)
+    match = pattern.search(text)
+    if not match:
+        fail(f"{name} was not found to take out")
+    info = library[match.group(2)]
+    outputs = [(pin, net) for pin, net in CONNECTION.findall(match.group(3))
+               if info["pins"].get(pin, {}).get("direction") == "output" and net]
+    if len(outputs) != 1:
+        fail(f"{name} has {len(outputs)} connected outputs, and only one can be freed")
+    net = outputs[0][1]
+    cell = f"{match.group(1)}BUFx2_ASAP7_75t_R {name + ' ' if name.startswith(chr(92)) else name} (.A({port}), .Y({net}));\n"
+    return text[:match.start()] + cell + text[match.end():]
+
+
+def add_inputs(text, ports):
+    if not ports:
+        return text
+    header = re.compile(r"^(module\s+\w+\s*\()(.*?)(\);)", re.M | re.S)
+    match = header.search(text)
+    if not match:
+        fail("no module header to add the free inputs to")
+    inputs = "".join(f"  input {port};\n" for port in ports)
+    return text[:match.start()] + match.group(1) + match.group(2) + ", " + ", ".join(ports) + match.group(3) \
+        + "\n" + inputs + text[match.end() + 1:]
 
 
 def render(master, name, pins):
@@ -954,12 +1056,16 @@ def main():
     parser.add_argument("--delta")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--keep-points", default="")
-    parser.add_argument("--share", metavar="LAYOUT_NETLIST", default="")
+    parser.add_argument("--record", default="", help="register record of the released synthesis")
+    parser.add_argument("--fresh-record", default="", help="register record of the patched synthesis")
+    parser.add_argument("--candidate-out", default="", help="the candidate without the registers taken out")
     args = parser.parse_args()
     if args.command == "match-registers":
         args.golden, args.candidate = args.original, args.fresh
         if not args.out:
             fail("match-registers needs --out")
+        if args.record and not args.candidate_out:
+            fail("match-registers with --record needs --candidate-out")
         return match_registers(args)
     if not args.report:
         fail(f"{args.command} needs --report")
