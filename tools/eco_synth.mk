@@ -7,6 +7,7 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/mvs_engine.v
 ECO_SPLICED := $(ECO_SYNTH_DIR)/mvs_engine_spliced.v
 ECO_DELTA := $(ECO_SYNTH_DIR)/delta.json
 ECO_ORIGINAL ?= $(BUILD_DIR)/synth/mvs_engine.v
+ECO_ORIGINAL_RECORD ?= $(BUILD_DIR)/synth/registers.tsv
 ECO_UNITS ?= u_candidate_select u_sequencer u_reg_file
 ECO_TOP_CELLS ?=
 ECO_PREFIX ?= eco_
@@ -33,11 +34,10 @@ eco-compare: $(ECO_NETLIST) scripts/eco_cones.py
 # The cones of the new registers are copied from fresh synthesis; the held read
 # data of bits 8:0 keeps its original cone and takes CHANGED as an OR term.
 ECO_KEEP_POINTS ?= u_reg_file.rdata_hold*
-ECO_LAYOUT_NETLIST ?= $(BUILD_DIR)/pnr/10_vt.v
-$(ECO_SPLICED): $(ECO_NETLIST) $(ECO_LAYOUT_NETLIST) scripts/eco_cones.py scripts/eco_read_path.py
+$(ECO_SPLICED): $(ECO_NETLIST) scripts/eco_cones.py scripts/eco_read_path.py
 	@test -f $(ECO_ORIGINAL) || { echo "eco-splice: $(ECO_ORIGINAL) is missing"; exit 1; }
 	$(ECO_CONES) splice $(ECO_ORIGINAL) $(ECO_NETLIST) --prefix $(ECO_PREFIX) --out $(ECO_SYNTH_DIR)/cones.v \
-	  --units '$(ECO_UNITS)' --keep-points '$(ECO_KEEP_POINTS)' --share $(ECO_LAYOUT_NETLIST) \
+	  --units '$(ECO_UNITS)' --keep-points '$(ECO_KEEP_POINTS)' \
 	  --delta $(ECO_SYNTH_DIR)/cones.json --report $(ECO_SYNTH_DIR)/splice.txt $(SYNTH_LIBS)
 	$(PYTHON) scripts/eco_read_path.py $(ECO_SYNTH_DIR)/cones.v $(ECO_SYNTH_DIR)/cones.json \
 	  --out $(ECO_SPLICED).part --delta-out $(ECO_DELTA)
@@ -58,6 +58,8 @@ eco-equivalence: $(ECO_NETLIST) $(ECO_EQ_NETLIST) tools/eqcheck/parts.sh tools/e
 	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(ECO_SYNTH_DIR)/words.v > $(ECO_EQCHECK_DIR)/words.v
 	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(ECO_EQ_NETLIST) > $(ECO_EQCHECK_DIR)/in/candidate.v
 	$(ECO_CONES) match-registers $(ECO_EQCHECK_DIR)/words.v $(ECO_EQCHECK_DIR)/in/candidate.v \
-	  --out $(ECO_EQCHECK_DIR)/in/golden.v $(SYNTH_LIBS)
+	  --out $(ECO_EQCHECK_DIR)/in/golden.v --candidate-out $(ECO_EQCHECK_DIR)/in/candidate.v \
+	  --record $(ECO_ORIGINAL_RECORD) --fresh-record $(ECO_SYNTH_DIR)/registers.tsv \
+	  --report $(ECO_EQCHECK_DIR)/removed_registers.tsv $(SYNTH_LIBS)
 	bash tools/eqcheck/parts.sh "$$(realpath $(ECO_EQCHECK_DIR))" $(ECO_EQ_JOBS) $(ECO_EQ_THREADS) $(EQCHECK_WALL) $(EQ_RTL_LIBS) \
 	  > $(ECO_EQCHECK_DIR)/parts.log 2>&1; status=$$?; cat $(ECO_EQCHECK_DIR)/parts.log; exit $$status
