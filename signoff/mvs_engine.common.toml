@@ -59,6 +59,5 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 # DEF by scripts/bump_sites.py.
 [power]
 mode = "func"
-workload = "test=workload"
 sources.VDD = [["M9", 27.420, 25.000], ["M9", 76.020, 25.000], ["M9", 124.620, 25.000], ["M9", 173.220, 25.000], ["M9", 227.220, 25.000], ["M9", 27.420, 75.000], ["M9", 76.020, 75.000], ["M9", 124.620, 75.000], ["M9", 173.220, 75.000], ["M9", 227.220, 75.000], ["M9", 27.420, 125.000], ["M9", 76.020, 125.000], ["M9", 124.620, 125.000], ["M9", 173.220, 125.000], ["M9", 227.220, 125.000]]
 sources.VSS = [["M9", 51.720, 50.000], ["M9", 100.320, 50.000], ["M9", 148.920, 50.000], ["M9", 197.520, 50.000], ["M9", 246.120, 50.000], ["M9", 51.720, 100.000], ["M9", 100.320, 100.000], ["M9", 148.920, 100.000], ["M9", 197.520, 100.000], ["M9", 246.120, 100.000], ["M9", 51.720, 150.000], ["M9", 100.320, 150.000], ["M9", 148.920, 150.000], ["M9", 197.520, 150.000], ["M9", 246.120, 150.000]]

@@ -39,3 +39,6 @@ max = 35.0
 [[goal]]
 figure = "die_area_um2"
 max = 42578.3
+
+[power]
+workload = "test=workload"

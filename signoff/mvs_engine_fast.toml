@@ -27,3 +27,6 @@ vars = { CLK_PERIOD_PS = "800" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_PERIOD_PS = "800" }
+
+[power]
+workload = "test=workload"

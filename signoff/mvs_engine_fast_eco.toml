@@ -22,10 +22,11 @@ gds = "$pnr/11_eco.gds"
 start = "$pnr/10_vt.def"
 keep = ["pins", "outline", "placement", "clock_tree"]
 reason = "functional ECO of release 1.4 on the released layout: new cells in gaps, no start cell moved"
-# The 20 flip-flops of the patch join existing free clk leaves: the count and
-# held value of CHANGED, the winner flag and the registered change of a pixel.
-except = ["u_sequencer.changed_count*", "u_sequencer.changed_last*", "u_candidate_select.first_best*",
-  "u_candidate_select.pixel_changed*"]
+# The 32 flip-flops of the patch are new sinks of existing free clk leaves:
+# candidate 0's held cost and its load flag, the registered change of a pixel,
+# and the count and held value of CHANGED.
+except = ["u_candidate_select.first_load*", "u_candidate_select.first_cost*", "u_candidate_select.pixel_changed*",
+  "u_sequencer.changed_count*", "u_sequencer.changed_last*"]
 
 [[mode]]
 name = "func"
@@ -52,3 +53,18 @@ max = 42578.3
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The patch of 172 to 174 cells and two repair cells for each of its 32
+# flip-flops, fill aside (specification, Late functional change).
+[[goal]]
+figure = "cells_added"
+max = 240
+
+# Vt swaps and resizing of start cells by the ECO's timing repair.
+[[goal]]
+figure = "cells_resized"
+max = 200
+
+# The design file passes the patched case folder, which names the run.
+[power]
+workload = "test=workload,cases=cases"

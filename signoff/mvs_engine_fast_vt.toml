@@ -39,3 +39,6 @@ vars = { CLK_PERIOD_PS = "800" }
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_resized + cells_added + cells_removed"
+
+[power]
+workload = "test=workload"

@@ -59,3 +59,6 @@ max = 1.215
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_resized + cells_added + cells_removed"
+
+[power]
+workload = "test=workload"
