@@ -30,7 +30,7 @@ vt-mix:
 # functional ECO of release 1.4 on the leakage-recovered database, run by laypnr
 # The delta comes with the spliced reference netlist of the patched RTL.
 ECO_DELTA_JSON ?= $(BUILD_DIR)/eco/synth/delta.json
-$(PNR_DIR)/11_eco.def: $(PNR_DIR)/10_vt.def $(ECO_DELTA_JSON) flow/libraries.tcl flow/scan_procs.tcl \
+$(PNR_DIR)/11_eco.def: $(PNR_DIR)/10_vt.def $(ECO_DELTA_JSON) $(BUILD_DIR)/eco/eqcheck/proved flow/libraries.tcl flow/scan_procs.tcl \
     flow/eco_change.tcl flow/views.tcl scripts/eco_delta.py
 	$(PYTHON) scripts/eco_delta.py $(ECO_DELTA_JSON) $(PNR_DIR)/11_eco_delta.tcl
 	ECO_DELTA=$(abspath $(PNR_DIR)/11_eco_delta.tcl) $(PNR_RUN) -log $(PNR_DIR)/11_eco.log flow/eco_change.tcl

@@ -52,7 +52,12 @@ ECO_EQ_NETLIST ?= $(ECO_SPLICED)
 ECO_EQ_JOBS ?= 4
 ECO_EQ_THREADS ?= 2
 
-eco-equivalence: $(ECO_NETLIST) $(ECO_EQ_NETLIST) tools/eqcheck/parts.sh tools/eqcheck/cones.py scripts/eco_cones.py
+ECO_PROVED := $(ECO_EQCHECK_DIR)/proved
+
+eco-equivalence: $(ECO_PROVED)
+
+# the layout stage starts only from a proved reference
+$(ECO_PROVED): $(ECO_NETLIST) $(ECO_EQ_NETLIST) tools/eqcheck/parts.sh tools/eqcheck/cones.py scripts/eco_cones.py
 	rm -rf $(ECO_EQCHECK_DIR)
 	mkdir -p $(ECO_EQCHECK_DIR)/in
 	$(PYTHON) tools/eqcheck/drop_output.py scan_out < $(ECO_SYNTH_DIR)/words.v > $(ECO_EQCHECK_DIR)/words.v
@@ -62,4 +67,5 @@ eco-equivalence: $(ECO_NETLIST) $(ECO_EQ_NETLIST) tools/eqcheck/parts.sh tools/e
 	  --record $(ECO_ORIGINAL_RECORD) --fresh-record $(ECO_SYNTH_DIR)/registers.tsv \
 	  --report $(ECO_EQCHECK_DIR)/removed_registers.tsv $(SYNTH_LIBS)
 	bash tools/eqcheck/parts.sh "$$(realpath $(ECO_EQCHECK_DIR))" $(ECO_EQ_JOBS) $(ECO_EQ_THREADS) $(EQCHECK_WALL) $(EQ_RTL_LIBS) \
-	  > $(ECO_EQCHECK_DIR)/parts.log 2>&1; status=$$?; cat $(ECO_EQCHECK_DIR)/parts.log; exit $$status
+	  > $(ECO_EQCHECK_DIR)/parts.log 2>&1; status=$$?; cat $(ECO_EQCHECK_DIR)/parts.log; \
+	  if [ $$status -eq 0 ]; then tail -n 1 $(ECO_EQCHECK_DIR)/parts.log > $@; fi; exit $$status
