@@ -415,8 +415,8 @@ foreach flop $new_flops {
 
 # scan chains
 # Each clk chain is traced from its scan input. A new flip-flop goes in where
-# its chain passes closest, between two neighbours, and each chain takes two
-# or three so that the seven lengths stay within one of each other.
+# its chain passes closest, between two neighbours, and the additions are
+# shared so that the seven lengths stay within one of each other.
 proc next_scan_pin {net} {
   set found {}
   set nets [list $net]
