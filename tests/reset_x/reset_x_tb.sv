@@ -6,11 +6,14 @@ module reset_x_tb;
   localparam real REGCLK_HALF = 2.0;
   localparam int HELD_CYCLES = 24;
   localparam int WATCHED_CYCLES = 400;
+  localparam logic [15:0] READ_ADDRESSES [3] = '{16'h0004, 16'h0024, 16'h0020};
 
   logic clk = 1'b0;
   logic regclk = 1'b0;
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
+  logic reg_req = 1'b0;
+  logic [15:0] reg_addr = 16'h0;
 
   logic tile_tready;
   logic [63:0] res_tdata;
@@ -40,9 +43,9 @@ module reset_x_tb;
     .res_tlast(res_tlast),
     .res_tready(1'b1),
     .res_done(res_done),
-    .reg_req(1'b0),
+    .reg_req(reg_req),
     .reg_write(1'b0),
-    .reg_addr(16'b0),
+    .reg_addr(reg_addr),
     .reg_wdata(32'b0),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
@@ -53,6 +56,7 @@ module reset_x_tb;
 
   int unknown;
   int samples;
+  int unknown_reads;
 
   task automatic look(string phase);
     logic [4:0] outputs;
@@ -71,6 +75,7 @@ module reset_x_tb;
     $timeformat(-9, 3, " ns", 0);
     unknown = 0;
     samples = 0;
+    unknown_reads = 0;
 
     // both resets held, then released apart from each other
     repeat (HELD_CYCLES) @(negedge clk);
@@ -94,8 +99,34 @@ module reset_x_tb;
       end
     join
 
+    // register reads after reset, CHANGED (0x0024) among them
+    foreach (READ_ADDRESSES[k]) begin
+      @(negedge regclk);
+      reg_addr = READ_ADDRESSES[k];
+      reg_req = 1'b1;
+      fork
+        wait (reg_ack === 1'b1);
+        repeat (64) @(negedge regclk);
+      join_any
+      disable fork;
+      if (reg_ack !== 1'b1 || $isunknown(reg_rdata)) begin
+        unknown_reads++;
+        $display("read of %04h at %t: reg_ack %b reg_rdata %h", READ_ADDRESSES[k], $realtime, reg_ack, reg_rdata);
+      end
+      @(negedge regclk);
+      reg_req = 1'b0;
+      fork
+        wait (reg_ack === 1'b0);
+        repeat (64) @(negedge regclk);
+      join_any
+      disable fork;
+      // the port needs reg_req low at one more edge after reg_ack falls
+      @(negedge regclk);
+    end
+
     $display("reset_x: %0d samples, %0d with an unknown control output", samples, unknown);
-    if (unknown == 0) begin
+    $display("reset_x: %0d register reads, %0d unknown or unacknowledged", $size(READ_ADDRESSES), unknown_reads);
+    if (unknown == 0 && unknown_reads == 0) begin
       $display("1 passed, 0 failed");
       $display("RESET X PASS");
     end else begin
