@@ -122,10 +122,10 @@ ECO_CONFIG := signoff/$(GRADE)_eco.toml
 ECO_FINAL_DEF := $(PNR_DIR)/11_eco.def
 ECO_FINAL_NETLIST := $(PNR_DIR)/11_eco.v
 
-.PHONY: signoff-eco eco-checks
+.PHONY: signoff-eco eco-checks eco-views
 eco-checks:
 	@failed=""; \
-	for check in eco-designs eco-cases eco-bench eco-bench-frozen eco-compare eco-equivalence; do \
+	for check in eco-designs eco-cases eco-bench eco-bench-frozen eco-probes eco-compare eco-equivalence; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco checks, $(GRADE): FAIL ($${failed# })"; exit 1; fi; \
@@ -138,7 +138,12 @@ signoff-eco: eco-source eco-change
 	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
 	  SIGNOFF_RUN=$(SIGNOFF_DIR)/$(GRADE)_eco RESET_X_RTL=$(ECO_SRC)/rtl || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
 	exit $$status
+
+# hand-off views of the ECO database, checked in both modes
+eco-views: eco-change
+	$(MAKE) --no-print-directory views-check VIEWS_SOURCE=$(PNR_DIR)/11_eco VIEWS_DIR=$(BUILD_DIR)/views_eco
 
 # The base grade rebuilds release 1.2: its final DEFs against the digests of
 # release 1.2's own build (sha256sum 9_final.def 10_vt.def in a build of 8df5350).
@@ -174,12 +179,20 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_FROZEN)
 	touch $@
 
 # The frozen bench runs on the frozen RTL and on the patched copy, with the
-# CHANGED load checker bound into the copy's sequencer. Every run must pass,
-# the checker must pass in each patched run, and the bench's FIGURE, BENCH
-# and case lines must be equal between the two.
+# CHANGED load checker bound into the copy's sequencer and the held cost
+# checker into its select unit. Every run must pass, both checkers must pass in
+# each patched run, and the bench's FIGURE, BENCH and case lines must be equal
+# between the two.
 ECO_CHECK_DIR := $(ECO_DIR)/checks
+ECO_CHECKERS := eco/changed_timing.sv eco/first_cost_check.sv
 ECO_FROZEN_TESTS := workload workload2 edges steep clk_reset reg_reset busy backpressure tlast
 ECO_FROZEN_PERIOD_NS := 0.889
+
+# The checkers print from final blocks, after the bench's last line. A log
+# passes them when each prints its PASS line and neither prints FAIL.
+eco_checkers_pass = grep -q '^CHANGED TIMING PASS' $(1) && grep -q '^FIRST COST PASS' $(1) \
+  && ! grep -q 'CHANGED TIMING FAIL\|FIRST COST FAIL' $(1)
+eco_bench_last = grep -v '^CHANGED TIMING \|^FIRST COST \|^first_cost_check: ' $(1) | tail -n 1
 
 .PHONY: eco-bench-frozen
 eco-bench-frozen: eco-source
@@ -187,7 +200,7 @@ eco-bench-frozen: eco-source
 	{ echo rtl/mvs_pkg.sv; ls rtl/*.sv | grep -v '/mvs_pkg.sv$$'; ls tb/models/*; \
 	  echo tb/mvs_engine_tb.sv; } > $(ECO_CHECK_DIR)/frozen.f
 	{ echo $(ECO_SRC)/rtl/mvs_pkg.sv; ls $(ECO_SRC)/rtl/*.sv | grep -v '/mvs_pkg.sv$$'; ls tb/models/*; \
-	  echo tb/mvs_engine_tb.sv; echo eco/changed_timing.sv; } > $(ECO_CHECK_DIR)/patched.f
+	  echo tb/mvs_engine_tb.sv; printf '%s\n' $(ECO_CHECKERS); } > $(ECO_CHECK_DIR)/patched.f
 	@failed=""; \
 	for test in $(ECO_FROZEN_TESTS); do \
 	  for tree in frozen patched; do \
@@ -199,24 +212,27 @@ eco-bench-frozen: eco-source
 	    grep -h '^FIGURE\|^BENCH\|^case ' $$log > $$log.lines; \
 	  done; \
 	  log=$(ECO_CHECK_DIR)/patched_$$test.log; \
-	  grep -h '^CHANGED TIMING' $$log; \
-	  grep -q '^CHANGED TIMING PASS' $$log && ! grep -q 'CHANGED TIMING FAIL' $$log \
-	    || failed="$$failed patched/$$test:timing"; \
+	  grep -h '^CHANGED TIMING\|^FIRST COST\|^first_cost_check: ' $$log; \
+	  $(call eco_checkers_pass,$$log) || failed="$$failed patched/$$test:checkers"; \
 	  cmp -s $(ECO_CHECK_DIR)/frozen_$$test.log.lines $$log.lines || failed="$$failed $$test:lines"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-bench-frozen: FAIL ($${failed# })"; exit 1; fi; \
 	echo "eco-bench-frozen: PASS, $(words $(ECO_FROZEN_TESTS)) tests"
 
 # The patched testbench on the grade's patched copy, every bench run of
-# design.json at the grade's clk period. ECO_BENCH_RTL=. runs it on the frozen
-# RTL and ECO_CASES=tests/cases on the frozen cases; both must fail. A run
-# passes only when its last line is BENCH PASS and no line says BENCH FAIL,
-# since a failing run ends with $finish and the simulator then exits 0.
+# design.json at the grade's clk period, with both checkers bound. ECO_BENCH_RTL=.
+# runs it on the frozen RTL, without the checkers, and ECO_CASES=tests/cases on
+# the frozen cases; both must fail. A run passes only when its last line ahead
+# of the checkers' is BENCH PASS, no line says BENCH FAIL, the simulator exits
+# with 0 and both checkers pass. Over all runs the held cost checker must see a
+# half-iteration whose last pixel changes, a pixel whose best cost falls twice
+# after candidate 0, and a pixel that keeps candidate 0 against an equal cost.
 # eco-cases generates the cases again in the copy, compares them with the
 # patched ones and checks them against the patched model.
 
 ECO_BENCH_DIR := $(ECO_DIR)/bench
 ECO_BENCH_RTL ?= $(ECO_SRC)
+ECO_BENCH_CHECKERS ?= $(if $(filter .,$(ECO_BENCH_RTL)),,$(ECO_CHECKERS))
 ECO_CASES ?= $(ECO_SRC)/tests/cases
 ECO_PERIOD_NS = $(shell awk 'BEGIN { print $(CLK_PERIOD_PS) / 1000 }')
 ECO_PLUSARGS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -225,22 +241,36 @@ ECO_PLUSARGS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 eco-bench: eco-source
 	mkdir -p $(ECO_BENCH_DIR)
 	{ ls tb/models/*; for file in $(RTL_FILES); do echo $(ECO_BENCH_RTL)/$$file; done; \
-	  echo $(ECO_SRC)/tb/mvs_engine_tb.sv; } > $(ECO_BENCH_DIR)/files.f
-	@failed=""; \
+	  echo $(ECO_SRC)/tb/mvs_engine_tb.sv; $(if $(ECO_BENCH_CHECKERS),printf '%s\n' $(ECO_BENCH_CHECKERS);) } \
+	  > $(ECO_BENCH_DIR)/files.f
+	@failed=""; logs=""; \
 	for plusarg in $(ECO_PLUSARGS); do \
 	  name=$${plusarg#+test=}; \
 	  log=$(ECO_BENCH_DIR)/$$name.log; \
+	  logs="$$logs $$log"; \
 	  start=$$(date +%s.%N); \
+	  status=0; \
 	  $(MAKE) -s -f tools/sim.mk sim-run SIM_FILES=$(ECO_BENCH_DIR)/files.f SIM_TOP=mvs_engine_tb \
-	    SIM_ARGS="$$plusarg +cases=$(ECO_CASES) +period_ns=$(ECO_PERIOD_NS)" SIM_LOG=$$log || true; \
+	    SIM_ARGS="$$plusarg +cases=$(ECO_CASES) +period_ns=$(ECO_PERIOD_NS)" SIM_LOG=$$log || status=$$?; \
 	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
-	  if tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "eco-bench $$name: PASS ($$seconds s)"; \
-	  else \
-	    echo "eco-bench $$name: FAIL ($$seconds s, log $$log)"; grep -h 'BENCH FAIL' $$log | head -1; \
+	  verdict=PASS; \
+	  if [ "$$($(call eco_bench_last,$$log))" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then verdict="FAIL, bench"; \
+	  elif [ $$status -ne 0 ]; then verdict="FAIL, exit $$status"; \
+	  elif [ -n "$(ECO_BENCH_CHECKERS)" ] && ! { $(call eco_checkers_pass,$$log); }; then verdict="FAIL, checkers"; fi; \
+	  counts=$$(sed -n 's/^first_cost_check: //p' $$log); \
+	  echo "eco-bench $$name: $$verdict ($$seconds s$${counts:+, $$counts})"; \
+	  if [ "$$verdict" != PASS ]; then \
+	    echo "  log $$log"; grep -h 'BENCH FAIL\|CHANGED TIMING FAIL\|FIRST COST FAIL' $$log | head -3; \
 	    failed="$$failed $$name"; \
 	  fi; \
 	done; \
+	if [ -n "$(ECO_BENCH_CHECKERS)" ]; then \
+	  seen=$$(awk '/^first_cost_check: / { for (i = 2; i < NF; i += 2) sum[$$i] += $$(i + 1) } \
+	    END { printf "last_changed %d, improved_twice %d, equal_kept %d", sum["last_changed"], sum["improved_twice"], sum["equal_kept"]; \
+	          exit !(sum["last_changed"] && sum["improved_twice"] && sum["equal_kept"]) }' $$logs) \
+	    || failed="$$failed situations"; \
+	  echo "eco-bench situations over the runs: $$seen"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "eco-bench, $(GRADE): FAIL ($${failed# })"; exit 1; fi; \
 	echo "eco-bench, $(GRADE): PASS"
 
@@ -248,7 +278,58 @@ eco-cases: eco-source
 	rm -rf $(ECO_DIR)/cases
 	cd $(ECO_SRC) && $(PYTHON) tests/cases/generate.py --out $(CURDIR)/$(ECO_DIR)/cases > $(CURDIR)/$(ECO_DIR)/cases.log
 	diff -r --exclude=generate.py --exclude=__pycache__ $(ECO_DIR)/cases $(ECO_SRC)/tests/cases
-	cd $(ECO_SRC) && $(PYTHON) model/mvs_model.py $(addprefix tests/cases/,workload workload2 edges steep shrink shrink2 quick tlast)
+	cd $(ECO_SRC) && $(PYTHON) model/mvs_model.py $(addprefix tests/cases/,workload workload2 converged edges steep shrink shrink2 quick tlast)
+
+# Each probe patches the patched copy into a bad one in a folder of its own,
+# and runs one test on it with both checkers bound. It passes when the run
+# prints every failure that it names, where timing-KIND stands for "CHANGED
+# TIMING FAIL: KIND" and cost-KIND for "FIRST COST FAIL: KIND".
+ECO_PROBE_DIR := $(ECO_DIR)/probes
+ECO_PROBES := \
+  pixel_changed_late:workload:timing-count \
+  pixel_changed_later:workload:timing-window \
+  pixel_changed_high:workload:timing-pixels \
+  changed_load_late:workload:timing-value+timing-hold \
+  start_clear_lost:tlast:timing-start \
+  start_clear_early:tlast:timing-start \
+  reset_clear_lost:clk_reset:timing-reset \
+  first_cost_late:workload:cost-first_cost \
+  changed_compare_short:workload:cost-pulse \
+  result_early:workload:cost-order \
+  select_highest:workload:cost-cost
+
+.PHONY: eco-probes
+eco-probes: eco-source
+	@failed=""; \
+	for probe in $(ECO_PROBES); do \
+	  name=$${probe%%:*}; rest=$${probe#*:}; test=$${rest%%:*}; expected=$$(echo $${rest#*:} | tr + ' '); \
+	  dir=$(ECO_PROBE_DIR)/$$name; \
+	  log=$$dir/$$test.log; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $$dir/; \
+	  if ! patch --quiet --strip=1 --directory=$$dir < eco/probes/$$name.patch; then \
+	    echo "eco-probes $$name: FAIL, eco/probes/$$name.patch does not apply"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  { ls tb/models/*; for file in $(RTL_FILES); do echo $$dir/$$file; done; \
+	    echo $(ECO_SRC)/tb/mvs_engine_tb.sv; printf '%s\n' $(ECO_CHECKERS); } > $$dir/files.f; \
+	  $(MAKE) -s -f tools/sim.mk sim-run SIM_FILES=$$dir/files.f SIM_TOP=mvs_engine_tb \
+	    SIM_ARGS="+test=$$test +cases=$(ECO_CASES) +period_ns=$(ECO_PERIOD_NS)" SIM_LOG=$$log 2> $$dir/make.log || true; \
+	  missing=""; \
+	  for kind in $$expected; do \
+	    case $$kind in \
+	      timing-*) text="CHANGED TIMING FAIL: $${kind#timing-}:";; \
+	      cost-*) text="FIRST COST FAIL: $${kind#cost-}:";; \
+	      *) text="$$kind names no checker";; \
+	    esac; \
+	    grep -q "$$text" $$log || missing="$$missing $$kind"; \
+	  done; \
+	  if [ -z "$$missing" ]; then \
+	    echo "eco-probes $$name: PASS, test $$test fails with $$expected"; \
+	  else \
+	    echo "eco-probes $$name: FAIL, test $$test lacks$$missing (log $$log)"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-probes, $(GRADE): FAIL ($${failed# })"; exit 1; fi; \
+	echo "eco-probes, $(GRADE): PASS, $(words $(ECO_PROBES)) probes"
 
 # The ECO design files name the grade's patched copy; they are generated by
 # scripts/eco_design.py, and this target fails when a committed one differs.

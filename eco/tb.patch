@@ -174,7 +174,16 @@
      read_status_after_reset(32'h0, "reset in an empty load");
    endtask
  
-@@ -973,6 +1031,7 @@
+@@ -951,6 +1009,8 @@
+     clk_reset_short_pulse();
+     check_reset_values("registers after the last clk reset");
+     run_case("quick", 1'b0);
++    run_case("converged", 1'b0);
++    changed_resets();
+   endtask
+ 
+   // regclk reset tests
+@@ -973,6 +1033,7 @@
      bit acked;
      previous = shadow[addr];
      reg_reset_in_access(phase, 1'b1, addr, data, hold_cycles, acked);
@@ -182,7 +191,7 @@
      reg_read_word(addr, readback);
      $display("reg_rst_n in phase %0d: 0x%04h reads %08h", phase, addr, readback);
      if (phase == 1) begin
-@@ -989,6 +1048,7 @@
+@@ -989,6 +1050,7 @@
      logic [31:0] status;
      for (int phase = 1; phase <= 4; phase++) begin
        reg_reset_in_access(phase, 1'b0, REG_STATUS, 32'h0, 2 + phase, acked);
@@ -190,7 +199,7 @@
        reg_read_word(REG_STATUS, status);
        if (status[0] !== 1'b1 || (status & ST_STICKY) !== 0)
          fail($sformatf("STATUS %08h after reg_rst_n in a read during the run", status));
-@@ -1010,6 +1070,7 @@
+@@ -1010,6 +1072,7 @@
      load_open = 1'b1;
      reg_reset_in_access(phase, 1'b1, REG_CTRL, 32'h1, hold_cycles, acked);
      start_raise = reg_raise_cycle;
@@ -198,7 +207,7 @@
      reg_read_word(REG_STATUS, status);
      start_ack = reg_ack_cycle;
      $display("reg_rst_n in phase %0d of a start: STATUS %08h", phase, status);
-@@ -1065,7 +1126,14 @@
+@@ -1065,7 +1128,14 @@
      logic [31:0] status;
      logic [31:0] run_cycles;
      logic [31:0] perf;
@@ -213,7 +222,7 @@
      if (status[0] !== 1'b1 && res_count < RESULT_BEATS) fail($sformatf("STATUS %08h not busy during the run", status));
      if (status[0] === 1'b1 && int'(status[3:2]) < phase_seen)
        fail($sformatf("STATUS.PHASE went back from %0d to %0d", phase_seen, status[3:2]));
-@@ -1088,7 +1156,7 @@
+@@ -1088,7 +1158,7 @@
      bit aborted;
      longint start_raise;
      longint start_ack;
@@ -222,7 +231,7 @@
                                     16'h0170, 16'h01B0, 16'h01C0, 16'h0200, 16'h1000, 16'hFFFC,
                                     16'h0001, 16'h0006, 16'h000B, 16'h0011, 16'h0103, 16'h0152};
  
-@@ -1145,6 +1213,8 @@
+@@ -1145,6 +1215,8 @@
      join
      check_end(ST_START_IGNORED | ST_WRITE_IGNORED, start_raise, start_ack, 1'b0);
      if (case_halves > 0 && perf_seen !== 0) expect_reg(REG_PERF_CYCLES, perf_seen, "PERF_CYCLES after the run");
@@ -231,10 +240,10 @@
      check_shadow("configuration after writes while busy");
      expect_reg(REG_ID, ENGINE_ID, "ID after writes");
      $display("busy: writes and starts dropped, 900 result beats match");
-@@ -1155,10 +1225,29 @@
+@@ -1154,11 +1226,30 @@
+     run_case("quick", 1'b0);
    endtask
  
-   // held words and read data left by the run before must not reach the next one
 +  // reg_rst_n keeps the count of the last run, rst_n clears it
 +  task automatic changed_resets();
 +    logic [31:0] count;
@@ -253,6 +262,7 @@
 +    $display("CHANGED kept %0d across reg_rst_n and cleared on rst_n", count);
 +  endtask
 +
+   // held words and read data left by the run before must not reach the next one
    task automatic test_steep();
      run_case("steep", 1'b0);
      run_case("shrink", 1'b0);
@@ -261,7 +271,7 @@
    endtask
  
    task automatic test_tlast();
-@@ -1213,6 +1302,7 @@
+@@ -1213,6 +1304,7 @@
      shadow_reset();
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -269,7 +279,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
      clk_high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
      clk_low_ns = real'($rtoi(period_ns * 1000.0 + 0.5)) / 1000.0 - clk_high_ns;
-@@ -1228,8 +1318,8 @@
+@@ -1228,8 +1320,8 @@
        "tlast": reg_offset_ns = 1.949;
        default: reg_offset_ns = 1.001;
      endcase
