@@ -355,3 +355,7 @@ ci:
 	$(MAKE) equivalence-gating
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
+	$(MAKE) eco-source
+	SCAN_EN_FREE=0 $(SIGNOFF) run $(ECO_CONFIG) --only design,bench --out $(SIGNOFF_DIR)/eco_function
+	$(MAKE) eco-bench
+	$(MAKE) eco-probes
