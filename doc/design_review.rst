@@ -370,8 +370,9 @@ Late functional change (release 1.4)
 
 The plan for release 1.4 (specification, Late functional change) adds the
 ``CHANGED`` register by an ECO on the released layouts. It was reviewed against
-the requirements and the specification before the patches were written. The
-IDs of this section are its own.
+the requirements and the specification before the patches were written, and
+again, with E6 to E10, after run eco-1 showed that the first form of the patch
+cannot serve the fast grade. The IDs of this section are its own.
 
 .. list-table::
    :header-rows: 1
@@ -384,15 +385,14 @@ IDs of this section are its own.
      - Test or run
    * - E1
      - All new flip-flops go into the nearest chain, which then holds about
-       2,132 against 2,113 or 2,114, or into the ``regclk`` chain, and the
+       2,145 against 2,113 or 2,114, or into the ``regclk`` chain, and the
        floorplan and scan check fails.
      - high
-     - The ECO stage stitches them only into the seven ``clk`` chains, two or
-       three a chain, so that the lengths stay within one, each between two
+     - The ECO stage stitches them only into the seven ``clk`` chains, four
+       or five a chain, so that the lengths stay within one, each between two
        neighbours on free leaves where its chain passes closest.
-     - Floorplan and scan check and scan shift on the base grade's
-       ``11_eco``: chains of 2,116 and 2,117 (run eco-1). Not yet run on the
-       fast grade's.
+     - Floorplan and scan check and scan shift on both grades' ``11_eco``:
+       chains of 2,118 and 2,119 (run eco-2).
    * - E2
      - All new flip-flops on one leaf break its 60 ps clock slew and move its
        flip-flops' timing, on paths that a repair of changed nets alone never
@@ -401,25 +401,26 @@ IDs of this section are its own.
      - At most two new flip-flops a leaf, none on a leaf that would drive more
        than the largest free leaf; after the route every endpoint is timed at
        SS and FF and repaired.
-     - The stage's timing before and after and the clock slew at the new
-       flip-flops (run eco-1); sign-off of the ECO configurations is still to
-       run.
+     - Worst clock slew at a new flip-flop 50.8 ps (base) and 49.4 ps (fast)
+       at SS; sign-off ``clocks``, ``slack`` and ``electrical`` pass on both
+       (run eco-2).
    * - E3
      - No net says which candidate won, and counting ``better`` counts a
        pixel twice.
      - high
-     - ``first_best`` and the registered ``pixel_changed``; the count is
-       complete two cycles before ``HALVES_DONE`` counts.
-     - Patched testbench on every case (a later candidate beats an earlier
-       better one 161 to 453 times a case, and every half-iteration ends on a
-       changed pixel), and the load checker under the frozen testbench (run
-       eco-1). Mutants on the patched RTL are still to run.
+     - The final cost differs from candidate 0's exactly when another
+       candidate wins; ``first_cost`` holds candidate 0's cost and the
+       registered ``pixel_changed`` compares it with the result.
+     - Patched testbench on every case, with the held cost checker counting
+       10 half-iterations that end on a changed pixel, 1,980 pixels improved
+       twice and 775 that keep candidate 0 against an equal cost; the load
+       checker under the frozen testbench (run eco-2).
    * - E4
      - The patched testbench reads the locked cases from a fixed path.
      - high
      - ``+cases=PATH``; each grade's ECO design file names its own copy.
      - ``make eco-bench``: passes on the copy, fails on the frozen RTL and on
-       the frozen cases (run eco-1).
+       the frozen cases (runs eco-1 and eco-2).
    * - E5
      - A fresh synthesis as the equivalence reference maps unchanged logic
        anew and leaves points undecided.
@@ -427,6 +428,49 @@ IDs of this section are its own.
      - The reference is the released netlist with the new registers' cones
        spliced in and CHANGED joined to the read data, proved against the
        patched RTL in parts.
-     - ``make eco-compare`` (9,969 points remapped, 0 changed) and ``make
-       eco-equivalence``: 27 of 27 parts EQUIVALENT on the base grade; on the
-       fast grade the proof cannot pair one register (run eco-1).
+     - ``make eco-compare`` and ``make eco-equivalence``: 27 of 27 parts
+       EQUIVALENT on both grades, 31,828 points (run eco-2).
+   * - E6
+     - Neither ECO sign-off can measure power or drop, because the design
+       files name the run ``test=workload,cases=cases`` while the shared power
+       table names ``test=workload``.
+     - high
+     - Each configuration names its own power workload.
+     - Power and static drop items of both ECO sign-off runs (run eco-2).
+   * - E7
+     - The fast grade's proof cannot pair ``x2_v[11]`` of lane 0, a register
+       that the released synthesis removed because nothing reads it.
+     - high
+     - The proof reads both register records; a register that one synthesis
+       removed is freed on the side that keeps it, and listed.
+     - Proofs of both grades' spliced references, 27 of 27 parts EQUIVALENT,
+       with the freed registers listed; sign-off ``equiv`` of both ECO
+       configurations (run eco-2).
+   * - E8
+     - The load checker rejects a pulse one cycle before ``HALVES_DONE``
+       counts, which the revised patch makes on every case whose last pixel
+       changes.
+     - medium
+     - The checker allows a pulse up to the cycle before the count, never in
+       it or after.
+     - Load checker on every run of the patched testbench; it fails on a copy
+       with one more stage (``make eco-probes``, run eco-2).
+   * - E9
+     - The back-to-back test cannot happen, and a ``cost_valid_q`` term in
+       the flag adds nothing and leaves a mutant that no test can kill.
+     - low
+     - The flag is registered from ``cost_index_q`` alone; an assertion bound
+       into the select unit compares the held cost at ``result_valid`` with
+       that pixel's candidate 0 cost.
+     - Held cost checker on every run of the patched testbench; it fails on a
+       copy that loads the held cost a cycle late (``make eco-probes``); the
+       mutants of sign-off on the patched RTL (run eco-2).
+   * - E10
+     - The run-start clear read ``start_accepted``, which is combinational in
+       the register file.
+     - medium
+     - ``changed_last`` clears from the registered ``run_start``, one cycle
+       after ``HALVES_DONE`` clears; no read falls in that cycle.
+     - Patched testbench read of ``CHANGED`` right after each start, the load
+       checker's clear window, and the splice's stop on a shared gate, seen on
+       the first form (run eco-2).

@@ -445,30 +445,65 @@ netlist of release 1.2 (run layout-7), 14,882 scan flip-flops in all.
      - 85
      - yes
 
-The ECO of release 1.4 adds 20 flip-flops to the seven ``clk`` chains, two or
-three a chain, so that the base grade's ``11_eco`` has 14,902 scan flip-flops
-(run eco-1). Its polarity differs from release 1.2's, since each inserted
-stage inverts.
+Release 1.4 adds the read-only register ``CHANGED`` at 0x0024 (interface
+description) by an ECO on both grades' released layouts. The ECO adds 32
+flip-flops to the seven ``clk`` chains, four or five a chain, so that each
+grade's ``11_eco`` has 14,914 scan flip-flops (run eco-2). Ports, pins,
+outline and straps are those of release 1.3. Each inserted stage inverts, so
+the polarities differ from the released databases' and from one grade to the
+other.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains, release 1.4 base grade
+   * - Chain, release 1.4
      - Clock
      - Flip-flops
-     - Inverting
-   * - 0, 4, 5, 6
+     - Inverting, base grade
+     - Inverting, fast grade
+   * - 0
      - ``clk``
-     - 2,116 (0, 6) or 2,117 (4, 5)
+     - 2,118
      - no
-   * - 1 to 3
+     - no
+   * - 1
      - ``clk``
-     - 2,117 each
+     - 2,119
      - yes
+     - no
+   * - 2, 3
+     - ``clk``
+     - 2,119 each
+     - yes
+     - yes
+   * - 4
+     - ``clk``
+     - 2,118
+     - yes
+     - yes
+   * - 5
+     - ``clk``
+     - 2,118
+     - yes
+     - no
+   * - 6
+     - ``clk``
+     - 2,118
+     - no
+     - no
    * - 7
      - ``regclk``
      - 85
      - yes
+     - yes
+
+The views of each grade's ECO database are written by ``make eco-views
+GRADE=...`` into ``build/GRADE/views_eco``, under the same file, library and
+cell names as the released views, and checked in both modes as above. On
+the base grade's ``11_eco`` all 308 pins and 154 straps agreed, the 602
+functional arcs of each corner were within 0.75 ps of flat timing and the 604
+shift arcs within 1.38 ps, with all 34 scan arcs present. On the fast grade's
+they were within 0.83 ps in both modes (run eco-2).
 
 Fast grade
 ----------

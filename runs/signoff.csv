@@ -17,19 +17,20 @@ mvs_engine,timed_endpoints,62570
 mvs_engine,wire_length_um,479792
 mvs_engine_eco,bench_pixel_cycles,273.42
 mvs_engine_eco,bench_pixel_cycles_nominal,273
-mvs_engine_eco,cell_area_um2,11380.2
+mvs_engine_eco,cell_area_um2,11383.1
 mvs_engine_eco,core_area_um2,41493.5
 mvs_engine_eco,die_area_um2,42578.3
-mvs_engine_eco,excepted_endpoints,3423
+mvs_engine_eco,excepted_endpoints,3403
 mvs_engine_eco,exceptions,18
-mvs_engine_eco,hold_slack_ns,0.007205
+mvs_engine_eco,hold_slack_ns,0.006958
 mvs_engine_eco,max_delays_ns,0.889
 mvs_engine_eco,period_ns,0.889
 mvs_engine_eco,pixel_cycles_ratio,1.00154
-mvs_engine_eco,setup_slack_ns,0.006889
-mvs_engine_eco,synth_cells,62445
-mvs_engine_eco,timed_endpoints,62651
-mvs_engine_eco,wire_length_um,483144
+mvs_engine_eco,power_mw,29.9224
+mvs_engine_eco,setup_slack_ns,0.00757
+mvs_engine_eco,synth_cells,62458
+mvs_engine_eco,timed_endpoints,62700
+mvs_engine_eco,wire_length_um,482974
 mvs_engine_fast,bench_pixel_cycles,273.42
 mvs_engine_fast,bench_pixel_cycles_nominal,273
 mvs_engine_fast,cell_area_um2,11563.8
