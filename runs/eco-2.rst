@@ -211,3 +211,43 @@ patch's logic was probed by hand instead, with 206 one-line mutants of
 compare, each run through the patched testbench without the checkers. Every
 one failed a run. Six of them are caught only by the ``converged`` case,
 whose count of 36 is the only one with bit 5 set and under 256.
+
+Sign-off, fast grade
+--------------------
+
+``signoff run signoff/mvs_engine_fast_eco.toml --record`` on the fast grade's
+``11_eco``, 19:20 to 20:37 with nothing else heavy beside it, ended
+``SIGNOFF PASS mvs_engine_fast_eco: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record``. Its figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 552 s
+   PASS  slack        42 of 42 items passed, 1402 s
+   PASS  power        4 of 4 items passed, 3306 s
+   PASS  mutants      2 of 2 items passed, 3619 s
+   PASS  gatesim      18 of 18 items passed, 3943 s
+   PASS  ir           2 of 2 items passed, 4021 s
+   PASS  goals        11 of 11 items passed, 0 s
+   power_mw      33.912 (at most 38.9)
+   cells_added   199 (at most 240)
+   cells_resized 31 (at most 200)
+   cells_moved   0 (at most 0)
+   drop/VDD      1.0913 % (at most 2)
+   drop/VSS      1.1837 % (at most 2)
+
+Setup slack is +5.2 ps at SS and hold slack +6.4 ps at FF. The memories draw
+4.12 mW together, none over 0.62 mW (``make memory-power``). ``equiv`` passed
+on the fast grade's spliced reference, which run eco-1 could not prove.
+Mutants drew the same set as on the base grade, with the same result: 28 of
+30 and 19 of 20 caught, the survivors 2, 26 and 98 of the frozen RTL.
+
+Not run
+-------
+
+The release run, ``make signoff`` of all six configurations from clean
+checkouts, has not been made for release 1.4. The two ECO sign-off runs above
+were made in the working build, whose ``10_vt`` databases are those of
+release 1.3 (the digests of ``make release-1.2-compare`` and ``make
+release-1.3-compare`` were checked in the session of run eco-1, on the same
+build folders).
