@@ -247,7 +247,6 @@ Not run
 
 The release run, ``make signoff`` of all six configurations from clean
 checkouts, has not been made for release 1.4. The two ECO sign-off runs above
-were made in the working build, whose ``10_vt`` databases are those of
-release 1.3 (the digests of ``make release-1.2-compare`` and ``make
-release-1.3-compare`` were checked in the session of run eco-1, on the same
-build folders).
+were made in the working build, whose final and ``10_vt`` DEFs of both
+grades still match the release digests (``make release-1.2-compare`` and
+``make release-1.3-compare``, both OK after the runs).
