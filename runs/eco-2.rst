@@ -242,6 +242,14 @@ on the fast grade's spliced reference, which run eco-1 could not prove.
 Mutants drew the same set as on the base grade, with the same result: 28 of
 30 and 19 of 20 caught, the survivors 2, 26 and 98 of the frozen RTL.
 
+CI
+--
+
+A clean clone of ``5fc5a92`` with an empty HOME ran ``.ci/run`` in 1,367 s
+with nothing else running, over CI's 20 minutes. Its ECO steps (the base ECO
+configuration's ``design`` and ``bench``, ``make eco-bench`` and ``make
+eco-probes``) passed and took about three and a half minutes.
+
 Not run
 -------
 
