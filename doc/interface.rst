@@ -151,7 +151,8 @@ hypotheses in raster order and marks the last with ``res_tlast``.
      - ``tile_tready`` is low, nothing is taken
    * - reference segment (code 0)
      - each beat fills two 64-bit memory words over two cycles, so
-       ``tile_tready`` is low in the cycle after each reference beat
+       ``tile_tready`` is low in the cycle after each reference beat that is
+       written; a dropped beat does not lower it
    * - ``res_tready`` low for any number of cycles
      - the beat on ``res_tdata`` stays until taken; the engine waits
    * - ``rst_n`` asserted
@@ -166,9 +167,11 @@ Registers
 ---------
 
 Addresses are byte addresses; every register is 32 bits. An address with bits
-1:0 other than 0, or one not listed, reads as 0 and ignores writes.
-``reg_rdata`` is valid only for reads; after a write it repeats the data of the
-last read.
+1:0 other than 0, or one not listed, reads as 0 and ignores writes. Bits
+outside a register's named fields read as 0 and ignore writes. ``reg_rdata`` is
+valid only for reads; after a write it repeats the data of the last read
+performed, even one whose acknowledge a reset dropped. Neither reset clears it,
+and it is undefined before the first read.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +222,9 @@ last read.
      - ``RUN_CYCLES``
      - R
      - 0
-     - clk cycles since the run started, frozen when it ends, saturating
+     - clk cycles of the run: 0 in the cycle after the start is performed,
+       one more in each later cycle, frozen from the cycle after the last
+       result beat is accepted, saturating
    * - 0x0020
      - ``ID``
      - R
@@ -345,7 +350,8 @@ Accesses that meet
        firmware repeats such a write
    * - ``reg_rst_n`` in any phase
      - ``reg_ack`` falls at once; an access already sampled by the clk side is
-       performed once and not acknowledged; the requester is reset too and
+       performed once and not acknowledged; an access that the clk side has not
+       yet sampled is performed once or dropped; the requester is reset too and
        holds ``reg_req`` low
    * - first request after either reset ends
      - taken once ``reg_req`` has been seen low, and after a clk reset once the

@@ -31,8 +31,8 @@ or done. The engine then passes through four phases.
      - Nothing. ``res_done`` is low after reset.
    * - Load
      - 1
-     - ``tile_tready`` is high. The five tile segments are written to the nine
-       memories.
+     - ``tile_tready`` is high from the second cycle after the start is
+       performed. The five tile segments are written to the nine memories.
    * - Iterate
      - 2
      - ``ITER_HALVES`` half-iterations run, alternating red (colour 0) and black
@@ -43,7 +43,8 @@ or done. The engine then passes through four phases.
 
 After the last result beat has been accepted the engine returns to phase 0 with
 ``res_done`` and ``STATUS.DONE`` high. Both fall when the next run starts.
-With ``ITER_HALVES`` = 0 the loaded hypotheses are unloaded unchanged.
+With ``ITER_HALVES`` = 0 the loaded hypotheses are unloaded unchanged, and
+``PHASE`` goes from 1 to 3.
 
 Coordinates and colours
 -----------------------
@@ -331,9 +332,10 @@ segment early. The words that were not sent keep their earlier contents, the loa
 goes on with the next segment, and ``STATUS.EARLY_TLAST`` is set. When the last
 beat of a segment has no ``tile_tlast``, further beats are accepted and dropped
 up to and including the next beat with ``tile_tlast``, and ``STATUS.LATE_TLAST`` is
-set. A beat whose ``tile_tuser`` differs from the expected segment code is taken
-as a beat of the expected segment, and ``STATUS.TUSER_MISMATCH`` is set. The three
-flags clear when the next run starts. The load ends after the last segment.
+set. A beat taken, a dropped one included, whose ``tile_tuser`` differs from the
+segment in progress sets ``STATUS.TUSER_MISMATCH``, and a beat that is written
+goes to the segment in progress. The three flags clear when the next run starts.
+The load ends after the last segment.
 
 ``tile_tready`` is high only in the load phase, and low while the clk domain is
 in reset. A beat is taken on each clock edge with ``tile_tvalid`` and
@@ -484,9 +486,11 @@ Reset of the clk domain alone
 
 The engine returns to idle, every register takes its reset value, ``res_done``
 falls and the stream handshakes stop. The memories keep their contents. A tile
-beat or result beat in flight is lost, and the DMA and fusion block must start
-the tile again. The register front end is not reset. It keeps an access in
-flight and completes it as described under the register port.
+beat or result beat in flight is lost. Every tile beat taken before ``rst_n``
+falls is written, except the upper word of a reference beat taken on the last
+clk edge before the fall. The DMA and fusion block must start the tile again.
+The register front end is not reset. It keeps an access in flight and completes
+it as described under the register port.
 
 Reset of the regclk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
