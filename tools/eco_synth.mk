@@ -8,7 +8,7 @@ ECO_SPLICED := $(ECO_SYNTH_DIR)/mvs_engine_spliced.v
 ECO_DELTA := $(ECO_SYNTH_DIR)/delta.json
 ECO_ORIGINAL ?= $(BUILD_DIR)/synth/mvs_engine.v
 ECO_ORIGINAL_RECORD ?= $(BUILD_DIR)/synth/registers.tsv
-ECO_UNITS ?= u_candidate_select u_sequencer u_reg_file
+ECO_UNITS ?= u_candidate_select u_sequencer u_reg_file u_reg_port
 ECO_TOP_CELLS ?=
 ECO_PREFIX ?= eco_
 ECO_CONES = $(PYTHON) scripts/eco_cones.py
@@ -16,12 +16,14 @@ ECO_CONES = $(PYTHON) scripts/eco_cones.py
 .PHONY: eco-synth eco-compare eco-splice eco-equivalence
 
 # the patched copy of the RTL, in the order of design.json
-$(ECO_NETLIST): $(BUILD_DIR)/eco/src/.applied design.json constraints/func.sdc tools/synth.tcl
+$(ECO_NETLIST): $(BUILD_DIR)/eco/src/.applied design.json constraints/func.sdc tools/synth.tcl scripts/eco_names.py
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
 	SCAN_EN_FREE=0 $(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_THREADS) $(addprefix $(ECO_SRC)/,$(RTL_FILES)) \
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+	$(PYTHON) scripts/eco_names.py $(ECO_ORIGINAL_RECORD) $(ECO_SYNTH_DIR)/registers.tsv \
+	  $(ECO_SYNTH_DIR)/mvs_engine.v $(ECO_SYNTH_DIR)/words.v $(ECO_SYNTH_DIR)/registers.tsv
 
 eco-synth: $(ECO_NETLIST)
 
