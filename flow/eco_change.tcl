@@ -223,7 +223,8 @@ foreach name $eco_removed_cells {
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  if {[has_loads $net]} {
+  # a net may be listed twice and already be gone
+  if {[catch {$net getName}] || [has_loads $net]} {
     continue
   }
   set driver [net_driver $net]
@@ -332,9 +333,11 @@ proc legalize_new {} {
 legalize_new
 
 # clock leaves
-# A new flip-flop takes clk from the nearest ungated leaf buffer of the tree
-# that has room: at most two new flip-flops a leaf, and no leaf with more sinks
-# than the largest free leaf already drives, to keep its slew.
+# A new register takes its clock from the nearest ungated leaf buffer of its own
+# tree that has room: at most two new registers a leaf, and no leaf with more
+# sinks than the largest free leaf of either tree already drives, to keep its
+# slew. The regclk leaves are driven by buffers at least as strong as the clk
+# leaves' and are nearly as full, so the clk bound serves them too.
 proc gated_path {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -359,7 +362,7 @@ proc gated_path {net} {
   return 1
 }
 set leaves {}
-set largest_leaf 0
+set largest_leaf [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -380,22 +383,39 @@ foreach net [$block getNets] {
       incr buffers
     }
   }
-  if {$sinks == 0 || $buffers > 0 || [clock_port $driver] ne "clk" || [gated_path $net]} {
+  set clock [clock_port $driver]
+  if {$sinks == 0 || $buffers > 0 || $clock ni {clk regclk} || [gated_path $net]} {
     continue
   }
-  lappend leaves [list $net [inst_centre [$driver getInst]] $sinks]
-  set largest_leaf [expr {max($largest_leaf, $sinks)}]
+  lappend leaves [list $net [inst_centre [$driver getInst]] $sinks $clock]
+  if {![dict exists $largest_leaf $clock] || [dict get $largest_leaf $clock] < $sinks} {
+    dict set largest_leaf $clock $sinks
+  }
 }
-puts "eco: [llength $leaves] ungated clk leaves, the largest with $largest_leaf flip-flops"
+set leaf_bound 0
+dict for {clock sinks} $largest_leaf {
+  puts "eco: [llength [lsearch -all -index 3 $leaves $clock]] ungated $clock leaves, the largest with $sinks flip-flops"
+  set leaf_bound [expr {max($leaf_bound, $sinks)}]
+}
 set leaf_added [dict create]
-foreach flop $new_flops {
+set clock_of_flop [dict create]
+foreach item $eco_clock_pins {
+  lassign $item flop_name pin clock
+  set flop [dict get $added_cells $flop_name]
+  if {![dict exists $largest_leaf $clock]} {
+    error "[$flop getName] is clocked by $clock, which has no free leaf"
+  }
+  dict set clock_of_flop $flop_name $clock
   lassign [inst_centre $flop] x y
   set best ""
   set best_distance 1e30
   foreach leaf $leaves {
-    lassign $leaf net point sinks
+    lassign $leaf net point sinks leaf_clock
+    if {$leaf_clock ne $clock} {
+      continue
+    }
     set added [expr {[dict exists $leaf_added [$net getName]] ? [dict get $leaf_added [$net getName]] : 0}]
-    if {$added >= 2 || $sinks + $added + 1 > $largest_leaf} {
+    if {$added >= 2 || $sinks + $added + 1 > $leaf_bound} {
       continue
     }
     set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
@@ -405,12 +425,20 @@ foreach flop $new_flops {
     }
   }
   if {$best eq ""} {
-    error "no clock leaf has room for [$flop getName]"
+    error "no $clock leaf has room for [$flop getName]"
   }
-  [$flop findITerm CLK] connect $best
+  [$flop findITerm $pin] connect $best
   dict incr leaf_added [$best getName]
-  puts [format "eco: %s on clock leaf %s, %.1f um from its buffer" [$flop getName] [$best getName] \
+  puts [format "eco: %s on %s leaf %s, %.1f um from its buffer" [$flop getName] $clock [$best getName] \
     [expr {$best_distance / 1000.0}]]
+}
+foreach flop $new_flops {
+  if {![dict exists $clock_of_flop [$flop getName]]} {
+    error "scan flip-flop [$flop getName] has no clock pin in the patch"
+  }
+  if {[dict get $clock_of_flop [$flop getName]] ne "clk"} {
+    error "scan flip-flop [$flop getName] is not on clk, and only the clk chains take new flip-flops"
+  }
 }
 
 # scan chains
@@ -738,8 +766,9 @@ extract_and_read 11_eco
 lassign [timing_summary "final"] final_setup final_hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "eco: slew and capacitance violations at the end: [limit_violations]"
-foreach flop $new_flops {
-  set pin [get_full_name [sta::db_inst_to_sta $flop]]/CLK
+foreach item $eco_clock_pins {
+  lassign $item flop_name clock_pin
+  set pin [get_full_name [sta::db_inst_to_sta [$block findInst $flop_name]]]/$clock_pin
   puts [format "eco: clock slew at %s %.2f ps at SS" $pin [get_property [get_pins $pin] slew_max]]
 }
 
