@@ -125,7 +125,8 @@ ECO_FINAL_NETLIST := $(PNR_DIR)/11_eco.v
 .PHONY: signoff-eco eco-checks eco-views
 eco-checks:
 	@failed=""; \
-	for check in eco-designs eco-cases eco-bench eco-bench-frozen eco-probes eco-compare eco-equivalence; do \
+	for check in eco-designs eco-cases eco-bench eco-bench-frozen eco-probes reg-port-tests reg-port-tests-before \
+	  reg-port-probes eco-compare eco-equivalence; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco checks, $(GRADE): FAIL ($${failed# })"; exit 1; fi; \
@@ -159,9 +160,10 @@ release-1.3-compare:
 	test "$(GRADE)" = mvs_engine_fast
 	cd $(PNR_DIR) && sha256sum --check --strict $(CURDIR)/runs/release-1.3.sha256
 
-# Release 1.4 adds the CHANGED register by an ECO on each grade's released
-# database. The frozen sources stay as they are; the patches of eco/ apply to a
-# copy of the RTL, model, testbench and cases in the grade's build folder.
+# Release 1.4 adds the CHANGED register, and release 1.5 repairs the register
+# port, by one ECO on each grade's released database. The frozen sources stay as
+# they are; the patches of eco/ apply to a copy of the RTL, model, testbench and
+# cases in the grade's build folder.
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -331,6 +333,98 @@ eco-probes: eco-source
 	if [ -n "$$failed" ]; then echo "eco-probes, $(GRADE): FAIL ($${failed# })"; exit 1; fi; \
 	echo "eco-probes, $(GRADE): PASS, $(words $(ECO_PROBES)) probes"
 
+# Register port tests on one RTL folder, by default the grade's patched copy.
+# A run passes when the simulator exits with 0, the log ends with REG PORT PASS
+# and no line says REG PORT FAIL. reg-port-tests-before passes only when every
+# test fails on REG_PORT_BEFORE_RTL after a clean startup, by default release
+# 1.4's RTL (the frozen RTL with the CHANGED patch alone); a crash, a missing
+# file or a bench that stops early fails it. reg-port-probes runs the tests on
+# bad copies of the patched RTL, each of which must fail.
+REG_PORT_DIR := $(BUILD_DIR)/reg_port
+REG_PORT_RTL ?= $(ECO_SRC)/rtl
+REG_PORT_RELEASE_1_4 := $(REG_PORT_DIR)/release_1_4
+REG_PORT_BEFORE_RTL ?= $(REG_PORT_RELEASE_1_4)/rtl
+REG_PORT_PROBES := $(sort $(wildcard tests/reg_port/probes/*.patch))
+REG_PORT_TESTS := ack_fall_request short_reg_reset clk_reset_write short_clk_reset
+REG_PORT_PERIOD_NS ?= $(ECO_PERIOD_NS)
+
+reg_port_files = { echo $(2)/mvs_pkg.sv; ls $(2)/*.sv | grep -v '/mvs_pkg.sv$$'; ls tb/models/*; \
+  echo tests/reg_port/reg_port_tb.sv; } > $(REG_PORT_DIR)/$(1).f
+
+# $(1) names the file list, $(2) the RTL folder and $(3) the verdict that
+# each test must reach, pass or fail
+define reg_port_runs
+	@failed=""; \
+	for test in $(REG_PORT_TESTS); do \
+	  log=$(REG_PORT_DIR)/$(1)_$$test.log; \
+	  start=$$(date +%s.%N); \
+	  status=0; \
+	  $(MAKE) -s -f tools/sim.mk sim-run SIM_FILES=$(REG_PORT_DIR)/$(1).f SIM_TOP=reg_port_tb \
+	    SIM_ARGS="+test=$$test +period_ns=$(REG_PORT_PERIOD_NS)" SIM_LOG=$$log || status=$$?; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	  trials=$$(grep -h '^reg_port: [0-9]* trials, ' $$log | sed 's/^reg_port: //'); \
+	  last=$$(tail -n 1 $$log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "REG PORT PASS" ] && ! grep -q 'REG PORT FAIL' $$log; then \
+	    verdict=pass; \
+	  elif case "$$last" in "REG PORT FAIL: "*[0-9]" trials failed") true;; *) false;; esac \
+	    && grep -q '^startup 0: .*: pass$$' $$log && ! grep -q 'REG PORT PASS' $$log; then \
+	    verdict=fail; \
+	  else \
+	    verdict="no verdict, exit $$status"; \
+	  fi; \
+	  echo "reg-port $$test on $(2): $$verdict ($${trials:-no trials}, $$seconds s, log $$log)"; \
+	  if [ "$$verdict" != $(3) ]; then \
+	    grep -h 'REG PORT FAIL' $$log | head -3; \
+	    failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL ($${failed# } did not $(3))"; exit 1; fi; \
+	echo "$@: PASS, $(words $(REG_PORT_TESTS)) tests $(3) on $(2)"
+endef
+
+.PHONY: reg-port-tests reg-port-tests-before
+reg-port-tests: $(if $(filter $(ECO_SRC)/rtl,$(REG_PORT_RTL)),eco-source)
+	mkdir -p $(REG_PORT_DIR)
+	$(call reg_port_files,tests,$(REG_PORT_RTL))
+	$(call reg_port_runs,tests,$(REG_PORT_RTL),pass)
+
+$(REG_PORT_RELEASE_1_4)/.applied: eco/rtl.patch $(RTL_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch --quiet --strip=1 --directory=$(@D) < eco/rtl.patch
+	touch $@
+
+reg-port-tests-before: $(if $(filter $(REG_PORT_RELEASE_1_4)/rtl,$(REG_PORT_BEFORE_RTL)),$(REG_PORT_RELEASE_1_4)/.applied)
+	@test -n "$(REG_PORT_BEFORE_RTL)" || { echo "$@: FAIL, REG_PORT_BEFORE_RTL is not set"; exit 1; }
+	mkdir -p $(REG_PORT_DIR)
+	$(call reg_port_files,before,$(REG_PORT_BEFORE_RTL))
+	$(call reg_port_runs,before,$(REG_PORT_BEFORE_RTL),fail)
+
+# A probe passes when at least one test ends with its own FAIL line on the bad
+# copy and none ends without a verdict.
+.PHONY: reg-port-probes
+reg-port-probes: eco-source
+	@failed=""; \
+	for probe in $(REG_PORT_PROBES); do \
+	  name=$$(basename $$probe .patch); \
+	  dir=$(REG_PORT_DIR)/probes/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $$dir/; \
+	  if ! patch --quiet --strip=1 --directory=$$dir < $$probe; then \
+	    echo "reg-port-probes $$name: FAIL, $$probe does not apply"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory reg-port-tests REG_PORT_RTL=$$dir/rtl REG_PORT_DIR=$$dir > $$dir/runs.log 2>&1; \
+	  caught=$$(grep -c '^reg-port .*: fail (' $$dir/runs.log); \
+	  if [ $$caught -gt 0 ] && ! grep -q '^reg-port .*: no verdict' $$dir/runs.log; then \
+	    echo "reg-port-probes $$name: PASS, $$caught of $(words $(REG_PORT_TESTS)) tests fail"; \
+	  else \
+	    echo "reg-port-probes $$name: FAIL, $$caught tests fail (log $$dir/runs.log)"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -z "$(REG_PORT_PROBES)" ]; then echo "reg-port-probes: FAIL, no probe"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "reg-port-probes, $(GRADE): FAIL ($${failed# })"; exit 1; fi; \
+	echo "reg-port-probes, $(GRADE): PASS, $(words $(REG_PORT_PROBES)) probes"
+
 # The ECO design files name the grade's patched copy; they are generated by
 # scripts/eco_design.py, and this target fails when a committed one differs.
 .PHONY: eco-designs
@@ -359,3 +453,6 @@ ci:
 	SCAN_EN_FREE=0 $(SIGNOFF) run $(ECO_CONFIG) --only design,bench --out $(SIGNOFF_DIR)/eco_function
 	$(MAKE) eco-bench
 	$(MAKE) eco-probes
+	$(MAKE) reg-port-tests
+	$(MAKE) reg-port-tests-before
+	$(MAKE) reg-port-probes
