@@ -139,6 +139,7 @@ signoff-eco: eco-source eco-change
 	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
 	  SIGNOFF_RUN=$(SIGNOFF_DIR)/$(GRADE)_eco RESET_X_RTL=$(ECO_SRC)/rtl || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory reg-port-netlist || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	exit $$status
 
@@ -400,6 +401,16 @@ reg-port-tests-before: $(if $(filter $(REG_PORT_RELEASE_1_4)/rtl,$(REG_PORT_BEFO
 	mkdir -p $(REG_PORT_DIR)
 	$(call reg_port_files,before,$(REG_PORT_BEFORE_RTL))
 	$(call reg_port_runs,before,$(REG_PORT_BEFORE_RTL),fail)
+
+# The same tests on the grade's ECO netlist, with the cells' models and no timing.
+REG_PORT_NETLIST ?= $(ECO_FINAL_NETLIST)
+.PHONY: reg-port-netlist
+reg-port-netlist: $(CELL_MODELS)
+	@test -s $(REG_PORT_NETLIST) || { echo "$@: FAIL, no netlist $(REG_PORT_NETLIST)"; exit 1; }
+	mkdir -p $(REG_PORT_DIR)
+	{ echo $(CELL_MODELS); ls tb/models/fakeram_*.v; echo $(REG_PORT_NETLIST); \
+	  echo tests/reg_port/reg_port_tb.sv; } > $(REG_PORT_DIR)/netlist.f
+	$(call reg_port_runs,netlist,$(REG_PORT_NETLIST),pass)
 
 # A probe passes when at least one test ends with its own FAIL line on the bad
 # copy and none ends without a verdict.

@@ -16,17 +16,34 @@ synth = "$synth/mvs_engine_spliced.v"
 def = "$pnr/11_eco.def"
 gds = "$pnr/11_eco.gds"
 
-# The CHANGED register is added by an ECO on the leakage-recovered layout of
-# release 1.3, which keeps its pins, outline, placement and clock tree.
+# The CHANGED register and the register port repair are added by an ECO on the
+# leakage-recovered layout of release 1.3, which keeps its pins, outline,
+# placement and clock tree.
 [frozen]
 start = "$pnr/10_vt.def"
 keep = ["pins", "outline", "placement", "clock_tree"]
-reason = "functional ECO of release 1.4 on the released layout: new cells in gaps, no start cell moved"
-# The 32 flip-flops of the patch are new sinks of existing free clk leaves:
+reason = "functional ECO of releases 1.4 and 1.5 on the released layout: new cells in gaps, no start cell moved"
+# The 32 flip-flops of CHANGED are new sinks of existing free clk leaves:
 # candidate 0's held cost and its load flag, the registered change of a pixel,
-# and the count and held value of CHANGED.
+# and the count and held value of CHANGED. The three stages of the register
+# port's copy of rst_n are new sinks of free regclk leaves.
+# The register port repair leaves 86 gates of the released front end
+# without loads (the read data and state multiplexers that its new cones
+# replace), and the ECO removes them; the list is the ECO stage's own record of
+# removed cells, 11_eco_changes.txt.
 except = ["u_candidate_select.first_load*", "u_candidate_select.first_cost*", "u_candidate_select.pixel_changed*",
-  "u_sequencer.changed_count*", "u_sequencer.changed_last*"]
+  "u_sequencer.changed_count*", "u_sequencer.changed_last*", "u_reg_port.clk_rst_stage*",
+  "_068141_", "_068867_", "_069163_", "_069164_", "_069165_", "_069166_", "_069167_", "_069168_",
+  "_069169_", "_069170_", "_069171_", "_069172_", "_069173_", "_069174_", "_069175_", "_069176_",
+  "_069177_", "_069178_", "_069179_", "_069180_", "_069181_", "_069182_", "_069183_", "_069184_",
+  "_069185_", "_069186_", "_069187_", "_069188_", "_069189_", "_069190_", "_069191_", "_069192_",
+  "_069193_", "_069194_", "_069555_", "_082837_", "_083046_", "_083048_", "_083049_", "_083050_",
+  "_083051_", "_083052_", "_083053_", "_083054_", "_083055_", "_083056_", "_083057_", "_083058_",
+  "_083059_", "_083060_", "_083061_", "_083062_", "_083063_", "_083064_", "_083065_", "_083066_",
+  "_083067_", "_083068_", "_083069_", "_083070_", "_083071_", "_083072_", "_083073_", "_083074_",
+  "_083075_", "_083076_", "_083077_", "_083078_", "_083079_", "_096047_", "_096048_", "_097412_",
+  "_103887_", "_103945_", "_104001_", "_104003_", "_108114_", "_108115_", "_110378_", "_110379_",
+  "_110978_", "_112625_", "rebuffer1472", "rebuffer1787", "rebuffer6799", "rebuffer7697"]
 
 [[mode]]
 name = "func"
@@ -54,11 +71,11 @@ max = 42578.3
 figure = "cells_moved"
 max = 0
 
-# The patch of 172 to 174 cells and two repair cells for each of its 32
-# flip-flops, fill aside (specification, Late functional change).
+# The patch of 303 to 306 cells and two repair cells for each of its 35
+# flip-flops, fill aside (specification, Register port repair).
 [[goal]]
 figure = "cells_added"
-max = 240
+max = 380
 
 # Vt swaps and resizing of start cells by the ECO's timing repair.
 [[goal]]
