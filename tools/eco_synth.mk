@@ -16,7 +16,10 @@ ECO_CONES = $(PYTHON) scripts/eco_cones.py
 .PHONY: eco-synth eco-compare eco-splice eco-equivalence
 
 # the patched copy of the RTL, in the order of design.json
-$(ECO_NETLIST): $(BUILD_DIR)/eco/src/.applied design.json constraints/func.sdc tools/synth.tcl scripts/eco_names.py
+# The renaming reads the released synthesis's register record, so that run
+# must have ended first.
+$(ECO_NETLIST): $(BUILD_DIR)/eco/src/.applied design.json constraints/func.sdc tools/synth.tcl scripts/eco_names.py \
+    $(ECO_ORIGINAL)
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
 	SCAN_EN_FREE=0 $(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_THREADS) $(addprefix $(ECO_SRC)/,$(RTL_FILES)) \
