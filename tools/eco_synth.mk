@@ -26,7 +26,8 @@ $(ECO_NETLIST): $(BUILD_DIR)/eco/src/.applied design.json constraints/func.sdc t
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
 	$(PYTHON) scripts/eco_names.py $(ECO_ORIGINAL_RECORD) $(ECO_SYNTH_DIR)/registers.tsv \
-	  $(ECO_SYNTH_DIR)/mvs_engine.v $(ECO_SYNTH_DIR)/words.v $(ECO_SYNTH_DIR)/registers.tsv
+	  $(ECO_SYNTH_DIR)/mvs_engine.v $(ECO_SYNTH_DIR)/words.v $(ECO_SYNTH_DIR)/registers.tsv \
+	  || { rm -f $@; exit 1; }
 
 eco-synth: $(ECO_NETLIST)
 
