@@ -124,9 +124,11 @@ column names the test or run that covers it.
        twice or waits for an acknowledge that never comes.
      - medium
      - The requester is reset by ``reg_rst_n`` and holds ``reg_req`` low while
-       it is asserted; after the reset the front end takes a request only once
-       it has seen ``reg_req`` low.
-     - bench run ``reg_reset`` with a start write in each phase
+       it is asserted. A request raised after the reset is a new access, which
+       the front end takes once the interrupted access's acknowledge level has
+       fallen.
+     - bench run ``reg_reset`` with a start write in each phase; register port
+       test ``short_reg_reset``
    * - S4
      - A short ``rst_n`` pulse with no request pending: the clk side leaves reset,
        takes a request raised just after, and the front end, acting on the
@@ -141,11 +143,13 @@ column names the test or run that covers it.
        reaches ``reg_ack`` before the reset flag does, so a write erased by the
        reset is reported as done.
      - medium
-     - No fix in hardware: the specification states that an access acknowledged
-       within three regclk periods after a clk reset begins may have been lost,
-       and firmware repeats it.
-     - bench run ``clk_reset``: in that window either outcome is accepted, and
-       the repeated write is checked
+     - The front end keeps a copy of ``rst_n`` on ``regclk``, cleared at once
+       and released through three flip-flops, after the clk side's reset flag
+       has come through its synchronizer. While either shows the reset, no
+       acknowledge is taken and the request is withdrawn, so the access is
+       performed after the reset (release 1.5).
+     - register port test ``clk_reset_write``, which fails on the RTL of
+       release 1.4; bench run ``clk_reset``
 
 Register clock gating
 ---------------------
@@ -474,3 +478,81 @@ cannot serve the fast grade. The IDs of this section are its own.
      - Patched testbench read of ``CHANGED`` right after each start, the load
        checker's clear window, and the splice's stop on a shared gate, seen on
        the first form (run eco-2).
+
+Register port repair (release 1.5)
+----------------------------------
+
+The repair of the register front end (specification, Register port repair) was
+reviewed against the requirements, the interface description and the ECO flow
+of release 1.4 before its layout run. The IDs of this section are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A requester raises ``reg_req`` in the ``regclk`` cycle in which
+       ``reg_ack`` falls. The wait state needs ``reg_req`` low at a further
+       edge and never sees it, so the port hangs.
+     - high
+     - The acknowledge state returns to idle, where a request is taken only
+       once the acknowledge level is low.
+     - register port test ``ack_fall_request``, which fails on the RTL of
+       release 1.4 (``make reg-port-tests-before``)
+   * - P2
+     - A ``reg_rst_n`` pulse with no ``regclk`` edge inside, and a request
+       raised at once after it. The reset's edges see ``reg_req`` high and
+       leave the front end in the wait state.
+     - high
+     - Either reset of the front end leaves it in idle.
+     - register port test ``short_reg_reset``, which fails on the RTL of
+       release 1.4
+   * - P3
+     - A copy of ``rst_n`` released through two stages ends one ``regclk``
+       edge before the clk side's reset flag arrives, when the pulse ends
+       before the first clk edge after it fell, so a stale acknowledge can
+       still be taken.
+     - high
+     - Three stages, so that the flag always arrives first.
+     - register port test ``short_clk_reset``, which fails on a copy with two
+       stages and on one without the copy (``make reg-port-probes``)
+   * - P4
+     - A new code for the idle state changes the load enable of the 49 held
+       address and data bits, and the splice copies their cones too, about 100
+       more cells.
+     - medium
+     - The state codes of the released netlist are kept.
+     - Splice of run eco-3: 36 changed points, all in ``u_reg_port``
+   * - P5
+     - The patched synthesis names 1,392 flip-flops of units that the patch
+       does not touch after another inferred cell kind, and the splice stops
+       on released points that it cannot find.
+     - high
+     - ``scripts/eco_names.py`` gives them their released names from both
+       register records before the compare.
+     - Splice and proof of run eco-3, 27 of 27 parts EQUIVALENT on both grades
+   * - P6
+     - The ECO stage clocks new registers only from ``clk`` leaves, so the
+       copy's stages would run on the wrong clock.
+     - high
+     - Each new register takes a free leaf of its own clock's tree.
+     - Run eco-3: the three stages on ``regclk`` leaves, clock slew 25.7 to
+       28.8 ps at SS
+   * - P7
+     - The 86 and 87 gates that lose their loads are removed, which the
+       frozen placement check counts as changes.
+     - medium
+     - They are listed by name under the ECO configurations' exceptions.
+     - sign-off ``frozen`` of both ECO configurations
+   * - P8
+     - The gate-level netlist could lack the repair although the proof holds,
+       if the proof's reference were wrong.
+     - medium
+     - The register port tests also run on each grade's ``11_eco`` netlist.
+     - ``make reg-port-netlist``: passes on both ``11_eco`` netlists, and fails
+       on ``10_vt`` (run eco-3)

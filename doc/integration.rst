@@ -293,7 +293,9 @@ Resets and register port
 ------------------------
 
 Both resets are active low and asserted asynchronously, and each is released
-through a two-flop synchronizer in its own domain. ``tile_tready``,
+through a two-flop synchronizer in its own domain. A pulse of any width resets
+in full. ``rst_n`` also clears a three-flop copy on ``regclk`` in the register
+front end. ``tile_tready``,
 ``res_tvalid`` and ``reg_ack`` fall as soon as their domain's reset is asserted.
 A reset of the ``clk`` domain keeps the memories' contents and loses any stream
 beat in flight, so the tile must be sent again (Swansdown-MVS engine
@@ -301,13 +303,13 @@ specification, Clocks and resets).
 
 The register port is a four-phase request and acknowledge port on ``regclk``.
 The requester holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` from raising
-``reg_req`` until it sees ``reg_ack`` high, and starts a new request only once
-``reg_ack`` is low (Swansdown-MVS engine interface, Register port handshake).
-While ``reg_rst_n`` is asserted, the requester must hold ``reg_req`` low.
-Firmware must repeat a write that was acknowledged within three ``regclk``
-periods after a ``clk`` reset began, because it may have been lost with the
-reset (Swansdown-MVS engine interface, Accesses that meet, and Swansdown-MVS
-engine specification, Register port).
+``reg_req`` until it sees ``reg_ack`` high, and may start a new request as soon
+as ``reg_ack`` is low (Swansdown-MVS engine interface, Register port handshake).
+While ``reg_rst_n`` is asserted, the requester must hold ``reg_req`` low, and it
+may raise it again as soon as the reset ends. An access that is not
+acknowledged when ``rst_n`` falls is performed after the ``clk`` domain leaves
+reset and is then acknowledged, and ``reg_ack`` stays low while ``rst_n`` is low
+(Swansdown-MVS engine interface, Accesses that meet).
 
 Power
 -----

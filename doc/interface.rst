@@ -320,7 +320,8 @@ Register port handshake
      - lowers ``reg_ack``
 
 The requester holds its outputs from phase 1 until it sees ``reg_ack`` high. It
-raises a new request only after ``reg_ack`` is low.
+raises a new request only after ``reg_ack`` is low, and may raise it as soon as
+it sees ``reg_ack`` low.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -342,17 +343,17 @@ Accesses that meet
      - acknowledged, no effect
    * - ``rst_n`` in phase 1 or 2 (not yet acknowledged)
      - the access is performed once after the clk domain leaves reset, then
-       acknowledged
+       acknowledged; ``reg_ack`` stays low while ``rst_n`` is low
    * - ``rst_n`` in phase 3 or 4 (acknowledged)
      - the access took effect before the reset; the handshake completes
-   * - ``rst_n`` asserted within three regclk periods before ``reg_ack`` rises
-     - the access may have been performed before the reset and lost with it;
-       firmware repeats such a write
    * - ``reg_rst_n`` in any phase
      - ``reg_ack`` falls at once; an access already sampled by the clk side is
        performed once and not acknowledged; an access that the clk side has not
        yet sampled is performed once or dropped; the requester is reset too and
        holds ``reg_req`` low
    * - first request after either reset ends
-     - taken once ``reg_req`` has been seen low, and after a clk reset once the
-       clk side has left reset; it is performed once
+     - ``reg_req`` may rise as soon as the reset ends; the request is taken at
+       the third ``regclk`` edge after ``reg_rst_n`` rises at the earliest, and
+       after a clk reset it is performed once the clk side's reset flag, which
+       falls 18 clk cycles after ``rst_n`` rises, has passed the synchronizers;
+       it is performed once

@@ -475,11 +475,13 @@ Clocks and resets
 
 The clocks are asynchronous to each other. ``rst_n`` resets the clk domain and
 ``reg_rst_n`` the regclk domain. Each is asserted asynchronously and released
-through a two-flop synchronizer in its own domain; every other flip-flop has a
-synchronous reset or none. The handshake outputs ``tile_tready``, ``res_tvalid``
-and ``reg_ack`` are gated by their domain's synchronizer output, so they fall as
-soon as the reset is asserted and no transfer completes on the first edge of a
-reset.
+through a two-flop synchronizer in its own domain. The register front end also
+keeps a copy of ``rst_n`` on ``regclk``, released through three flip-flops
+(Register port). Every other flip-flop has a synchronous reset or none. The
+handshake outputs ``tile_tready``, ``res_tvalid`` and ``reg_ack`` are gated by
+their domain's synchronizer output, so they fall as soon as the reset is
+asserted and no transfer completes on the first edge of a reset. Either reset
+acts in full for a pulse of any width.
 
 Reset of the clk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,8 +500,10 @@ Reset of the regclk domain alone
 The front end returns to idle and ``reg_ack`` falls. The engine and its registers
 are not affected. An access that the clk side has already sampled is performed
 once, and its acknowledge is dropped. The requester is reset by the same
-``reg_rst_n`` and must hold ``reg_req`` low while it is asserted. After the
-reset the front end takes a request only once it has seen ``reg_req`` low.
+``reg_rst_n`` and must hold ``reg_req`` low while it is asserted. It may raise a
+new request as soon as ``reg_rst_n`` rises. The front end takes it at the third
+``regclk`` edge after the release at the earliest, once the acknowledge level of
+an access that the reset interrupted has fallen.
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -711,25 +715,29 @@ The front end holds the address, direction and write data in registers without
 reset, and passes a request level to the clk domain through a two-flop
 synchronizer. The register file in the clk domain performs the access once, holds
 the read data, and returns an acknowledge level through a synchronizer. The
-front end raises ``reg_ack`` once it sees that level, and lowers it only after
-``reg_req`` has fallen. The held address, data and read data are qualified by
-these levels.
+front end raises ``reg_ack`` once it sees that level, and lowers it at the first
+``regclk`` edge at which ``reg_req`` is low. It takes the next request at the
+first edge at which ``reg_req`` is high and the previous acknowledge level has
+fallen, so the requester may raise ``reg_req`` as soon as it sees ``reg_ack``
+low. The held address, data and read data are qualified by these levels.
 
-The clk domain's reset state is synchronized into the regclk domain and is
-stretched to at least three regclk periods (16 clk cycles) after the clk reset
-ends. The front end reacts to it as follows.
+The front end learns of a clk reset in two ways. ``rst_n`` clears a copy of the
+reset on ``regclk`` at once, and the copy is released through three flip-flops.
+The clk side's reset flag is set on the first clk edge of the reset, held until
+16 clk cycles after the clk reset ends, and synchronized into the regclk
+domain. Because a clk period is shorter than a regclk period, the flag arrives
+before the copy is released, so the front end sees the reset from the fall of
+``rst_n`` until the flag has fallen. It reacts as follows.
 
-* A request in flight while the flag is high is withdrawn (the request level
-  falls) and raised again once the flag has fallen.
+* A request in flight while the clk domain is in reset is withdrawn (the request
+  level falls), no acknowledge is taken, and the request is raised again once
+  the reset has ended.
 * After its own reset, the clk side takes a request only after the stretched flag
   has ended and it has then seen the request level low.
 
-An access acknowledged before a clk reset took effect before it. Any other access
-in flight is performed once after the clk side leaves reset. An access
-acknowledged within three regclk periods after a clk reset begins may have been
-performed before the reset and lost with it, because its acknowledge can already
-be in the synchronizer when the reset flag starts. Firmware must repeat a write
-that was acknowledged in that window.
+An access acknowledged before ``rst_n`` falls took effect before it. Any other
+access in flight is performed once after the clk side leaves reset and is then
+acknowledged, so ``reg_ack`` does not rise while ``rst_n`` is low.
 
 Register accesses while the engine runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1267,3 +1275,68 @@ cost compare is gone. The repair allowance is two cells for each new
 flip-flop, 64 in all, so the ECO adds at most 240 cells, fill aside, in either
 grade. Its timing repair may also swap or resize at most 200 start cells, 0.3%
 of the logic, against the 32 Vt swaps of eco-1's base grade.
+
+Register port repair (release 1.5)
+----------------------------------
+
+Release 1.5 repairs the register front end of release 1.4 in both speed grades,
+as described under Register port. Two cases left the port waiting forever: a
+request raised in the ``regclk`` cycle in which ``reg_ack`` falls, and a request
+raised at once after a ``reg_rst_n`` pulse with no ``regclk`` edge inside. In a
+third, a write that a clk reset erased could be acknowledged while ``rst_n`` was
+low. The change is one more RTL patch in ``eco/``, applied after the patch of
+release 1.4, and the same ECO on each grade's ``10_vt`` database now makes both
+changes at once.
+
+Logic
+~~~~~
+
+The wait state is gone. The acknowledge state returns to idle at the first
+edge with ``reg_req`` low, and either reset of the front end leaves it in idle.
+In idle a request is taken only when the synchronized acknowledge level is low,
+so a level that is still high from the last access, or from one that a
+``reg_rst_n`` pulse interrupted, cannot answer the next request. The clk side
+lowers its level within four clk cycles of the request level falling, less
+than one ``regclk`` period.
+
+``rst_n`` clears the three flip-flops of ``clk_rst_stage`` asynchronously. They
+shift in 1 on each ``regclk`` edge, and the front end treats the clk domain as
+in reset while the last stage is low or the synchronized reset flag is high.
+The clk side sets its flag on the first clk edge of a reset, at most one clk
+period after ``rst_n`` falls. At most one ``regclk`` edge can fall in that
+time, so the flag has passed its two-flop synchronizer before the third stage
+rises, for a pulse of any width. Two stages leave a gap of one ``regclk`` edge,
+in which an acknowledge level from before the reset can still be taken. The
+copy is held inactive in shift, as the domains' own resets are.
+
+The two state codes of the released netlist are kept (idle 1, request 2,
+acknowledge 3), so that the idle decode, and with it the load enable of the
+held address and data, is unchanged. The new cones are those of the state,
+``req_level``, ``reg_ack`` and the 32 bits of ``reg_rdata``, whose load enable
+now includes the copy.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The three stages are asynchronous-clear flip-flops without scan, like the
+other synchronizer stages, on free leaves of the ``regclk`` tree. The ECO stage
+gives each new register the nearest ungated leaf of its own clock's tree, under
+the same bound as for ``clk`` (at most two new registers a leaf, and none on a
+leaf that would then drive more than the largest free leaf of either tree). The
+``regclk`` leaves are driven by BUFx12f buffers and hold at most 23 sinks, so the
+bound of 24 from the ``clk`` tree holds their slew too.
+
+The patched synthesis names some 1,392 flip-flops of units that the patch does
+not touch after another inferred cell kind than the released run
+(``$_DFF_P_`` in place of ``$_SDFF_PP0_``). ``scripts/eco_names.py`` gives them
+their released names from the two register records before the compare, so
+that the splice and the proof pair them.
+
+The splice (run eco-3) copies 36 changed points of ``u_reg_port`` and the
+three new flip-flops, which adds 129 cells in the base grade and 134 in the
+fast grade to the 174 and 172 of release 1.4, 303 and 306 in all. The front
+end's old multiplexers of read data and state, 84 and 85 cells, lose their
+loads and are removed, and the layout removes two more buffers between them.
+With the repair allowance of two cells for each of the 35 new flip-flops, the
+ECO adds at most 380 cells, fill aside, in either grade, and may swap or resize
+at most 200 start cells as before.

@@ -120,7 +120,7 @@ module reset_x_tb;
         repeat (64) @(negedge regclk);
       join_any
       disable fork;
-      // the port needs reg_req low at one more edge after reg_ack falls
+      // the frozen front end needs reg_req low at one more edge after reg_ack falls
       @(negedge regclk);
     end
 
