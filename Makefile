@@ -161,6 +161,12 @@ release-1.3-compare:
 	test "$(GRADE)" = mvs_engine_fast
 	cd $(PNR_DIR) && sha256sum --check --strict $(CURDIR)/runs/release-1.3.sha256
 
+# Both grades' ECO databases of release 1.5 against the digests of its release
+# build of 763f02b.
+.PHONY: release-1.5-compare
+release-1.5-compare:
+	cd $(PNR_DIR) && sha256sum --check --strict $(CURDIR)/runs/release-1.5-$(GRADE).sha256
+
 # Release 1.4 adds the CHANGED register, and release 1.5 repairs the register
 # port, by one ECO on each grade's released database. The frozen sources stay as
 # they are; the patches of eco/ apply to a copy of the RTL, model, testbench and
