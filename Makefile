@@ -342,7 +342,7 @@ eco-probes: eco-source
 
 # Register port tests on one RTL folder, by default the grade's patched copy.
 # A run passes when the simulator exits with 0, the log ends with REG PORT PASS
-# and no line says REG PORT FAIL. reg-port-tests-before passes only when every
+# and BENCH PASS and no line says REG PORT FAIL. reg-port-tests-before passes only when every
 # test fails on REG_PORT_BEFORE_RTL after a clean startup, by default release
 # 1.4's RTL (the frozen RTL with the CHANGED patch alone); a crash, a missing
 # file or a bench that stops early fails it. reg-port-probes runs the tests on
@@ -371,9 +371,11 @@ define reg_port_runs
 	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
 	  trials=$$(grep -h '^reg_port: [0-9]* trials, ' $$log | sed 's/^reg_port: //'); \
 	  last=$$(tail -n 1 $$log); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "REG PORT PASS" ] && ! grep -q 'REG PORT FAIL' $$log; then \
+	  outcome=$$(grep '^REG PORT ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ "$$outcome" = "REG PORT PASS" ] \
+	    && ! grep -q 'REG PORT FAIL' $$log; then \
 	    verdict=pass; \
-	  elif case "$$last" in "REG PORT FAIL: "*[0-9]" trials failed") true;; *) false;; esac \
+	  elif [ "$$last" = "BENCH FAIL" ] && case "$$outcome" in "REG PORT FAIL: "*[0-9]" trials failed") true;; *) false;; esac \
 	    && grep -q '^startup 0: .*: pass$$' $$log && ! grep -q 'REG PORT PASS' $$log; then \
 	    verdict=fail; \
 	  else \

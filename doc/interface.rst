@@ -323,6 +323,12 @@ The requester holds its outputs from phase 1 until it sees ``reg_ack`` high. It
 raises a new request only after ``reg_ack`` is low, and may raise it as soon as
 it sees ``reg_ack`` low.
 
+Outside resets, the engine takes a request at the first ``regclk`` edge at which
+``reg_req`` is high, but not before the third edge after the one at which
+``reg_ack`` rose for the previous access, and ``reg_ack`` rises at the third
+``regclk`` edge after the one that took the request. Each of the two
+synchronizers on the way can add one edge where it resolves late.
+
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
 

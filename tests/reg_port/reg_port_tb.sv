@@ -156,11 +156,113 @@ module reg_port_tb;
       fault($sformatf("reg_ack is %b %0.3f ns after reg_rst_n fell", reg_ack, SETTLE));
   end
 
+  // request latency
+  // Outside resets a request is taken at the first regclk edge with reg_req
+  // high, but no sooner than rise_to_take edges after the edge at which reg_ack
+  // rose for the previous access, the edge just before reg_ack is first seen
+  // high. Synchronizers never resolve late in this simulation, so reg_ack must
+  // rise at exactly the third edge after the take. An access is left unchecked
+  // when a reset is asserted between its request and reg_ack, or when rst_n was
+  // low within clk_reset_quiet edges before the request (the clk side's
+  // stretched reset flag and its synchronizers), or reg_rst_n within
+  // reg_reset_quiet.
+  localparam int TAKE_TO_ACK = 3;
+  int rise_to_take = 3;
+  int clk_reset_quiet = 12;
+  int reg_reset_quiet = 4;
+
+  typedef enum {LATENCY_EXEMPT, LATENCY_IDLE, LATENCY_PENDING, LATENCY_ACKED} latency_state_t;
+  latency_state_t latency_state = LATENCY_EXEMPT;
+  bit clk_reset_seen = 1'b1;
+  bit reg_reset_seen = 1'b1;
+  logic ack_sampled = 1'b0;
+  longint clk_reset_edge = 0;
+  longint reg_reset_edge = 0;
+  longint ack_rise_edge = -100;
+  longint request_edge = 0;
+  longint take_edge = 0;
+  int requests = 0;
+  int latency_checked = 0;
+  bit latency_trace = 1'b0;
+  string startup_findings[$];
+
+  // Faults of the startup reads are held for a trial of their own, because
+  // startup 0 must pass for a failing run to count as a verdict.
+  task automatic latency_fault(input string what);
+    if (test_name == "startup")
+      startup_findings.push_back(what);
+    else
+      fault(what);
+  endtask
+
+  always @(posedge reg_req)
+    requests++;
+
+  always @(negedge rst_n)
+    clk_reset_seen = 1'b1;
+
+  always @(negedge reg_rst_n)
+    reg_reset_seen = 1'b1;
+
+  // each sample shows the state after edge regclk_edges, which the next edge takes in
+  always @(reg_sample) begin
+    if (clk_reset_seen || rst_n !== 1'b1)
+      clk_reset_edge = regclk_edges + 1;
+    if (reg_reset_seen || reg_rst_n !== 1'b1)
+      reg_reset_edge = regclk_edges + 1;
+    if (clk_reset_edge == regclk_edges + 1 || reg_reset_edge == regclk_edges + 1)
+      latency_state = LATENCY_EXEMPT;
+    clk_reset_seen = 1'b0;
+    reg_reset_seen = 1'b0;
+
+    if (ack_sampled !== 1'b1 && reg_ack === 1'b1)
+      ack_rise_edge = regclk_edges;
+
+    if (latency_state == LATENCY_EXEMPT && reg_req !== 1'b1 && reg_ack === 1'b0)
+      latency_state = LATENCY_IDLE;
+
+    // reg_ack rose at the last edge
+    if (latency_state == LATENCY_PENDING && reg_ack === 1'b1) begin
+      if (latency_trace)
+        $display("latency: %s %0d: request R%0d, take R%0d, reg_ack R%0d",
+                 test_name, trial, request_edge, take_edge, regclk_edges);
+      if (regclk_edges - take_edge != TAKE_TO_ACK)
+        latency_fault($sformatf("reg_ack after %0d edges from the take edge, expected %0d (request R%0d, take R%0d, reg_ack R%0d)",
+                                regclk_edges - take_edge, TAKE_TO_ACK, request_edge, take_edge, regclk_edges));
+      latency_checked++;
+      latency_state = LATENCY_ACKED;
+    end else if (latency_state == LATENCY_PENDING && regclk_edges - take_edge > ACK_LIMIT) begin
+      latency_state = LATENCY_EXEMPT;
+    end
+
+    if (latency_state == LATENCY_ACKED && reg_ack === 1'b0)
+      latency_state = LATENCY_IDLE;
+
+    // new request
+    if (latency_state == LATENCY_IDLE && reg_req === 1'b1) begin
+      request_edge = regclk_edges + 1;
+      take_edge = request_edge;
+      if (take_edge < ack_rise_edge + rise_to_take)
+        take_edge = ack_rise_edge + rise_to_take;
+      if (request_edge - clk_reset_edge > clk_reset_quiet && request_edge - reg_reset_edge > reg_reset_quiet) begin
+        latency_state = LATENCY_PENDING;
+      end else begin
+        if (latency_trace)
+          $display("latency: %s %0d: request R%0d unchecked, %0d edges after rst_n, %0d after reg_rst_n",
+                   test_name, trial, request_edge, request_edge - clk_reset_edge, request_edge - reg_reset_edge);
+        latency_state = LATENCY_EXEMPT;
+      end
+    end
+
+    ack_sampled = reg_ack;
+  end
+
   initial begin
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     $display("REG PORT FAIL: %s %0d: watchdog at %0.0f ns", test_name, trial, watchdog_ns);
     $display("REG PORT FAIL: watchdog");
+    $display("BENCH FAIL");
     $finish;
   end
 
@@ -734,10 +836,15 @@ module reg_port_tb;
   // main
   initial begin
     int seed;
+    int startup_checked;
     string chosen;
     $timeformat(-9, 3, " ns", 0);
     seed = 26;
     void'($value$plusargs("seed=%d", seed));
+    latency_trace = $test$plusargs("latency_trace");
+    void'($value$plusargs("rise_to_take=%d", rise_to_take));
+    void'($value$plusargs("clk_reset_quiet=%d", clk_reset_quiet));
+    void'($value$plusargs("reg_reset_quiet=%d", reg_reset_quiet));
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", chosen))
       chosen = "all";
@@ -756,6 +863,11 @@ module reg_port_tb;
     if (latency < 2.0 * REGCLK_PERIOD + 0.3)
       fault($sformatf("reg_ack %0.3f ns after the request edge leaves no room for a clk reset", latency));
     end_trial($sformatf("ID, ITER_HALVES and SEED after reset, reg_ack %0.3f ns after the request edge", latency));
+    startup_checked = latency_checked;
+    begin_trial(1);
+    foreach (startup_findings[index])
+      fault(startup_findings[index]);
+    end_trial($sformatf("reg_ack latency of the %0d startup reads checked", startup_checked));
 
     if (chosen == "ack_fall_request" || chosen == "all")
       ack_fall_request();
@@ -766,14 +878,23 @@ module reg_port_tb;
     if (chosen == "short_clk_reset" || chosen == "all")
       short_clk_reset();
 
-    if (trials_run < 2) begin
+    $display("reg_port: reg_ack latency checked on %0d of %0d requests (%0d at startup), the rest near resets",
+             latency_checked, requests, startup_checked);
+    // the last line is also the verdict in the project's bench form
+    if (trials_run < 3) begin
       $display("REG PORT FAIL: unknown test %s", chosen);
+      $display("BENCH FAIL");
+    end else if (latency_checked <= startup_checked) begin
+      $display("REG PORT FAIL: no access of %s was checked for reg_ack latency", chosen);
+      $display("BENCH FAIL");
     end else if (trials_failed > 0) begin
       $display("reg_port: %0d trials, %0d failed", trials_run, trials_failed);
       $display("REG PORT FAIL: %0d of %0d trials failed", trials_failed, trials_run);
+      $display("BENCH FAIL");
     end else begin
       $display("reg_port: %0d trials, 0 failed", trials_run);
       $display("REG PORT PASS");
+      $display("BENCH PASS");
     end
     $finish;
   end
