@@ -85,3 +85,10 @@ max = 200
 # The design file passes the patched case folder, which names the run.
 [power]
 workload = "test=workload,cases=cases"
+
+# The register port tests of release 1.5, so that coverage and the mutants see
+# the front end's handshake, resets and acknowledge latency.
+[[extra_bench]]
+top = "reg_port_tb"
+files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tests/reg_port/reg_port_tb.sv"]
+plusargs = ["+test=ack_fall_request", "+test=short_reg_reset", "+test=clk_reset_write", "+test=short_clk_reset"]
