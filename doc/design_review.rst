@@ -550,6 +550,17 @@ of release 1.4 before its layout run. The IDs of this section are its own.
      - They are listed by name under the ECO configurations' exceptions.
      - sign-off ``frozen`` of both ECO configurations
    * - P8
+     - Sign-off's mutants leave the request level of the take branch stuck at
+       0, which raises it one edge later and changes only the latency, and no
+       document states the latency.
+     - medium
+     - The interface gives the acknowledge latency and when the next request
+       is taken, and the register port bench checks both on every access that
+       no reset touches. The ECO configurations run that bench as an extra
+       bench.
+     - ``make reg-port-probes``: the probe ``request_level_late`` fails all
+       four tests; sign-off ``mutants`` of both ECO configurations
+   * - P9
      - The gate-level netlist could lack the repair although the proof holds,
        if the proof's reference were wrong.
      - medium

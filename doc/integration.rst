@@ -453,7 +453,9 @@ flip-flops to the seven ``clk`` chains, four or five a chain, so that each
 grade's ``11_eco`` has 14,914 scan flip-flops (run eco-2). Ports, pins,
 outline and straps are those of release 1.3. Each inserted stage inverts, so
 the polarities differ from the released databases' and from one grade to the
-other.
+other. Release 1.5 adds three flip-flops on ``regclk``, the stages of the
+register front end's copy of ``rst_n``, which are synchronizer stages outside
+the chains, so the chains below stay as they are (run eco-3).
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +507,9 @@ cell names as the released views, and checked in both modes as above. On
 the base grade's ``11_eco`` all 308 pins and 154 straps agreed, the 602
 functional arcs of each corner were within 0.75 ps of flat timing and the 604
 shift arcs within 1.38 ps, with all 34 scan arcs present. On the fast grade's
-they were within 0.83 ps in both modes (run eco-2).
+they were within 0.83 ps in both modes (run eco-2). With the register port
+repair of release 1.5 every arc of both grades' views was within 0.86 ps of
+flat timing in both modes, and the check passed on both (run eco-3).
 
 Fast grade
 ----------

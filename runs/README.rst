@@ -320,6 +320,29 @@ The records below the table give the reports, the diagnosis and the fix.
      - 
      - 
      - 
+   * - eco-2
+     - 2
+     - the CHANGED register by an ECO on both grades' ``10_vt``; whole
+       sign-off of both ECO configurations, SIGNOFF PASS
+     - +7.6 base, +5.2 fast (sign-off)
+     - 0
+     - +7.0 base, +6.4 fast (sign-off)
+     - 
+     - 0
+     - 181 and 199 added, 20 and 31 resized
+     - 
+   * - eco-3
+     - 2
+     - the register port repair with the CHANGED patch by one ECO on both
+       grades' ``10_vt``; early sign-off checks, then whole sign-off of both
+       ECO configurations
+     - +7.0 base, +6.9 fast (sign-off)
+     - 0
+     - +7.9 base, +6.7 fast (sign-off)
+     - 
+     - 0
+     - 311 and 330 added, 86 and 87 removed, 22 and 16 resized
+     - 
 
 Records
 -------
@@ -379,3 +402,8 @@ Records
 * ``views-5.rst``: the hand-off views of the fast grade and their check
 * ``eco-1.rst``: the CHANGED register as an ECO on both grades' released
   layouts, the spliced reference and its proof, and the layout stage
+* ``eco-2.rst``: the revised CHANGED patch on both grades, the splice's stop
+  on shared logic, the proof's freed registers and both ECO sign-off runs
+* ``eco-3.rst``: the register port repair with the CHANGED patch on both
+  grades, its tests on the RTL and the netlists, the renamed registers of the
+  patched synthesis, the layout stage and both ECO sign-off runs
