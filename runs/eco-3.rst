@@ -242,3 +242,35 @@ improved twice and 775 that keep candidate 0, and so did the register port
 tests on the RTL, on release 1.4's RTL, on the three probes and on
 ``11_eco.v``. The views check passed in both modes, every arc within 0.86 ps
 of flat timing.
+
+Fast grade, ``signoff run signoff/mvs_engine_fast_eco.toml --record``, run
+again with the register port bench:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 195 s
+   PASS  frozen       5 of 5 items passed, 283 s
+   PASS  slack        42 of 42 items passed, 421 s
+   PASS  mutants      2 of 2 items passed, 1274 s
+   PASS  ir           2 of 2 items passed, 1283 s
+   PASS  rtl          7 of 7 items passed, 1353 s
+   PASS  gatesim      18 of 18 items passed, 1396 s
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS mvs_engine_fast_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   power_mw      33.911 (at most 38.9)
+   cells_added   330 (at most 380)
+   cells_resized 16 (at most 200)
+   cells_moved   0 (at most 0)
+   drop/VDD      1.0911 % (at most 2)
+   drop/VSS      1.1837 % (at most 2)
+
+Setup slack is +6.9 ps at SS and hold slack +6.7 ps at FF. The worst
+``regclk`` setup, +65.6 ps, is the path from ``rst_n`` through the copy's
+last stage to ``u_reg_port.state[0]``, under the reset inputs' bound of one
+clk period. Mutants caught 28 of 30 and 19 of 20; number 9 is now caught by
+``reg_port_tb`` (``test=short_reg_reset``), and the survivors are 2, 26 and
+98. The bench's nine runs took 27.5 s. The memories draw 4.12 mW together,
+none over 0.62 mW, and the Vt mix is RVT 75.74% and SLVT 3.57%.
+The own checks, the ECO checks, the register port tests on ``11_eco.v`` and
+the views check of both modes (every arc within 0.85 ps) passed, and ``make
+signoff-eco`` ended with status 0 for both grades.

@@ -17,20 +17,20 @@ mvs_engine,timed_endpoints,62570
 mvs_engine,wire_length_um,479792
 mvs_engine_eco,bench_pixel_cycles,273.42
 mvs_engine_eco,bench_pixel_cycles_nominal,273
-mvs_engine_eco,cell_area_um2,11383.1
+mvs_engine_eco,cell_area_um2,11385.4
 mvs_engine_eco,core_area_um2,41493.5
 mvs_engine_eco,die_area_um2,42578.3
-mvs_engine_eco,excepted_endpoints,3403
+mvs_engine_eco,excepted_endpoints,3461
 mvs_engine_eco,exceptions,18
-mvs_engine_eco,hold_slack_ns,0.006958
+mvs_engine_eco,hold_slack_ns,0.007943
 mvs_engine_eco,max_delays_ns,0.889
 mvs_engine_eco,period_ns,0.889
 mvs_engine_eco,pixel_cycles_ratio,1.00154
-mvs_engine_eco,power_mw,29.9224
-mvs_engine_eco,setup_slack_ns,0.00757
-mvs_engine_eco,synth_cells,62458
-mvs_engine_eco,timed_endpoints,62700
-mvs_engine_eco,wire_length_um,482974
+mvs_engine_eco,power_mw,29.9256
+mvs_engine_eco,setup_slack_ns,0.006953
+mvs_engine_eco,synth_cells,62503
+mvs_engine_eco,timed_endpoints,62711
+mvs_engine_eco,wire_length_um,483381
 mvs_engine_fast,bench_pixel_cycles,273.42
 mvs_engine_fast,bench_pixel_cycles_nominal,273
 mvs_engine_fast,cell_area_um2,11563.8
@@ -50,21 +50,21 @@ mvs_engine_fast,timed_endpoints,62570
 mvs_engine_fast,wire_length_um,486561
 mvs_engine_fast_eco,bench_pixel_cycles,273.42
 mvs_engine_fast_eco,bench_pixel_cycles_nominal,273
-mvs_engine_fast_eco,cell_area_um2,11589.4
+mvs_engine_fast_eco,cell_area_um2,11591.7
 mvs_engine_fast_eco,core_area_um2,41493.5
 mvs_engine_fast_eco,die_area_um2,42578.3
-mvs_engine_fast_eco,excepted_endpoints,3403
+mvs_engine_fast_eco,excepted_endpoints,3461
 mvs_engine_fast_eco,exceptions,18
-mvs_engine_fast_eco,hold_slack_ns,0.006374
+mvs_engine_fast_eco,hold_slack_ns,0.006741
 mvs_engine_fast_eco,max_delays_ns,0.8
 mvs_engine_fast_eco,period_ns,0.8
 mvs_engine_fast_eco,pixel_cycles_ratio,1.00154
 mvs_engine_fast_eco,pixel_time_ns,218.736
-mvs_engine_fast_eco,power_mw,33.9115
-mvs_engine_fast_eco,setup_slack_ns,0.005249
-mvs_engine_fast_eco,synth_cells,63155
-mvs_engine_fast_eco,timed_endpoints,62700
-mvs_engine_fast_eco,wire_length_um,490188
+mvs_engine_fast_eco,power_mw,33.9109
+mvs_engine_fast_eco,setup_slack_ns,0.006857
+mvs_engine_fast_eco,synth_cells,63204
+mvs_engine_fast_eco,timed_endpoints,62711
+mvs_engine_fast_eco,wire_length_um,490643
 mvs_engine_fast_vt,bench_pixel_cycles,273.42
 mvs_engine_fast_vt,bench_pixel_cycles_nominal,273
 mvs_engine_fast_vt,cell_area_um2,11563.8
