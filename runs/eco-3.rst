@@ -274,3 +274,20 @@ none over 0.62 mW, and the Vt mix is RVT 75.74% and SLVT 3.57%.
 The own checks, the ECO checks, the register port tests on ``11_eco.v`` and
 the views check of both modes (every arc within 0.85 ps) passed, and ``make
 signoff-eco`` ended with status 0 for both grades.
+
+CI
+--
+
+A clean clone of ``949e54b`` with an empty HOME ran ``.ci/run`` in 510 s with
+nothing else running, and one of ``6a1a4dd`` in 889 s beside a whole sign-off
+run. Both passed, with the register port tests, release 1.4's failing runs
+and the three probes among the ECO steps.
+
+Not run
+-------
+
+The four configurations of the released layouts (``mvs_engine``,
+``mvs_engine_vt``, ``mvs_engine_fast``, ``mvs_engine_fast_vt``) were not run
+again in this build; their layouts are byte for byte those of releases 1.2
+and 1.3. The register port tests were not run with a requester that presents
+a request earlier than the third ``regclk`` edge after ``reg_ack`` rose.
